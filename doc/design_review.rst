@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix now in the specification, and the bench run or flow run that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+====  =========================================  ========  ======================================  ==========================
+id    failing case                               severity  fix                                     covered by
+====  =========================================  ========  ======================================  ==========================
+R1    a chunk dispatched with 5 entries never    high      a valid bit per entry; lanes above the  ``test=workload`` (partial
+      retires, since C.5 to C.7 never                      count and squashed lanes are stored as  chunks of every count),
+      complete; a stale completion to a                    done and not valid, retire as empty     ``test=mispredict`` (stale
+      squashed lane passes an "allocated"                  slots; requests to entries that are     completions and reports
+      filter                                               not valid are ignored                   3 to 8 cycles after a
+                                                                                                   broadcast)
+R2    a branch completes and reports in one      high      the report's capture flops hold the     ``test=mispredict``
+      cycle; its younger entries retire before             thread's retire until the squash; the   (completion in the report's
+      the broadcast                                        completion never comes before the       cycle and one later, with
+                                                           report                                  younger entries done)
+R3    28 squashed chunks return after the        high      squashed chunks return at the later of  ``test=recovery`` (a flush
+      8-cycle drain, before the walk reads their           the drain's end and the walk's read of  of 20 chunks while another
+      rows and links                                       their rows and links                    thread dispatches; back to
+                                                                                                   back flushes of two threads)
+R4    the head crosses into the tail chunk in    high      the allocator's link write is           ``test=crossing`` (threads
+      the cycle that a new chunk is linked                 forwarded into the head loop            of two and three chunks)
+      behind it; link[B] is still empty
+R5    a thread retires across a chunk boundary   medium    head record in flops per thread; PC     ``test=workload`` (PC check
+      with one PC record                                   copies 2 and 3 read the next chunk;     of every retired slot, heads
+                                                           both records on the retire bus          at every offset)
+R6    a core reset alone loses the               medium    the ring resends the whole              ``test=core_reset``
+      configuration                                        configuration continuously;
+                                                           ``disp_ready`` stays 0 until a
+                                                           configuration arrives
+R7    the respin's retire-limit bit on a spare   high      spare flops on free-running leaves;     respin run (not built yet)
+      flop without a clear, on a gated leaf,               the bit joins the configuration
+      or behind a new synchronizer; a gate in              transfer; its gate sits on the input
+      the head loop                                        of ``pick1``'s valid register
+R8    the allocation guard within 30 gates       high      ``avail_q``, ``empty_q`` and the        respin run (not built yet)
+      reads a free count two edges stale                   enables are named registers beside the
+                                                           ready logic, and ``avail_q`` counts
+                                                           accepted chunks
+R9    an early macro clock built at SS shrinks   medium    the lead is sized at FF (at least 55    hold at FF in the first
+      to 28 ps at FF, below the 50 ps hold                 ps there)                               full sign-off run (not run
+                                                                                                   yet)
+R10   ASAP7's scan flops have no reset pin       high      synchronous clears from each domain's   the scan swap report and
+                                                           reset pipeline; only the synchronizers  the scan shift simulation
+                                                           use the asynchronous-reset flop         (not run yet)
+====  =========================================  ========  ======================================  ==========================
+
+Second review
+-------------
+
+====  =========================================  ========  ======================================  ==========================
+id    failing case                               severity  fix                                     covered by
+====  =========================================  ========  ======================================  ==========================
+S1    a head chunk that lost lanes 3 to 7 to a   high      a chunk returns only when it has left   ``test=recovery`` (flush at
+      flush retires within a few cycles and is             the list, its drain has ended and none  lane 2 of the head chunk with
+      reused before the walk (20 chunks behind)            of its lanes is recovery-pending        20 younger chunks, another
+      reads its row                                                                                thread dispatching)
+S2    a chunk squashed twice, lanes 4-7 then     high      a recovery-pending bit per entry,       ``test=recovery`` (lanes 4-7
+      0-3: a mask rebuilt from the count sends             copied from the valid bit at the        of chunk D, then an older
+      4-7 twice                                            squash and cleared by the walk          branch)
+S3    a wrong-path dispatch accepted around the  high      the thread's offer is withdrawn from    ``test=mispredict``
+      broadcast escapes the squash                         the cycle after capture; a dispatch     (dispatches of the flushed
+                                                           accepted earlier but applied at the     thread in every cycle up to
+                                                           squash edge is applied as squashed      the broadcast)
+S4    a ring reset asserted just before the      medium    each reset synchronizer feeds two       ``test=ring_reset`` (ring
+      edge that raises the configuration                   ordinary flops, which drive every       reset in mid-transfer; the
+      request clears some flops and not others             synchronous clear and forced clock      core keeps its
+                                                           gate enable, so assertion is timed too  configuration); the clear
+                                                                                                   paths are timed in the
+                                                                                                   ``func`` mode
+====  =========================================  ========  ======================================  ==========================
