@@ -1,0 +1,1425 @@
+// Reference model of the reorder buffer, checked at its ports.
+`timescale 1ns/1ps
+
+package rob_model_pkg;
+
+  localparam int CHUNKS = 64;
+  localparam int LANES = 8;
+  localparam int THREADS = 4;
+  localparam int DRAIN = 8;
+  localparam int HISTORY = 256;
+  localparam int NODE_ANSWER = 63;
+
+  typedef enum int {
+    LANE_EMPTY,
+    LANE_LIVE,
+    LANE_RETIRED,
+    LANE_SQUASHED,
+    LANE_WALKED
+  } lane_state_e;
+
+  typedef class ring_model;
+
+  // ERROR LOG
+
+  class checker_log;
+    int errors;
+    int limit;
+    int cycle;
+    real now_ns;
+
+    function new(int limit);
+      this.errors = 0;
+      this.limit = limit;
+      this.cycle = 0;
+      this.now_ns = 0.0;
+    endfunction
+
+    function void fail(string what);
+      errors++;
+      if (errors <= limit)
+        $display("ERROR %0.3f ns, cycle %0d: %s", now_ns, cycle, what);
+    endfunction
+  endclass
+
+  // ONE DISPATCHED CHUNK
+
+  class chunk_record;
+    int serial;
+    int chunk;
+    int thread;
+    int order;                       // program order within the thread
+    int count;
+    int transfer_cycle;
+    logic [63:0] payload [LANES];
+    logic [31:0] recovery [LANES];
+    logic [127:0] pc;
+    lane_state_e state [LANES];
+    int done_edge [LANES];           // edge at which done is set, -1 before
+    int exc_edge [LANES];
+    int squash_cycle [LANES];
+    int retire_cycle [LANES];
+    bit listed;                      // not squashed whole
+    bit mark_pending;                // the walk still owes this chunk a beat
+    int mark_first;
+    int mark_last;
+    int last_squash;
+    int release_cycle;
+
+    function new(int serial, int chunk, int thread, int order, int count, int cycle);
+      this.serial = serial;
+      this.chunk = chunk;
+      this.thread = thread;
+      this.order = order;
+      this.count = count;
+      this.transfer_cycle = cycle;
+      this.pc = '0;
+      for (int l = 0; l < LANES; l++) begin
+        payload[l] = '0;
+        recovery[l] = '0;
+        state[l] = (l < count) ? LANE_LIVE : LANE_EMPTY;
+        done_edge[l] = -1;
+        exc_edge[l] = -1;
+        squash_cycle[l] = -1;
+        retire_cycle[l] = -1;
+      end
+      listed = 1;
+      mark_pending = 0;
+      mark_first = -1;
+      mark_last = -1;
+      last_squash = -1;
+      release_cycle = -1;
+    endfunction
+
+    function bit has_live();
+      for (int l = 0; l < LANES; l++)
+        if (state[l] == LANE_LIVE)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit has_squashed();
+      for (int l = 0; l < LANES; l++)
+        if (state[l] == LANE_SQUASHED)
+          return 1;
+      return 0;
+    endfunction
+
+    function string name(int lane);
+      return $sformatf("thread %0d chunk %0d lane %0d", thread, chunk, lane);
+    endfunction
+  endclass
+
+  // EXPECTED FLUSH BROADCAST
+
+  class flush_expect;
+    int cycle;
+    int thread;
+    chunk_record rec;
+    int lane;
+
+    function new(int cycle, int thread, chunk_record rec, int lane);
+      this.cycle = cycle;
+      this.thread = thread;
+      this.rec = rec;
+      this.lane = lane;
+    endfunction
+  endclass
+
+  // CONFIGURATION AS WRITTEN OVER THE RING
+
+  class cfg_point;
+    real time_ns;
+    bit [3:0] enable;
+    int quota [THREADS];
+  endclass
+
+  // CORE MODEL
+
+  class rob_model;
+    checker_log log;
+    ring_model ring;
+    int cycle;
+    real now_ns;
+    real core_period;
+    real snap_margin;
+    bit in_reset;
+
+    chunk_record owner [CHUNKS];
+    int free_since [CHUNKS];
+    chunk_record threads [THREADS][$];
+    chunk_record recent [$];
+    int next_order [THREADS];
+    int serial_count;
+
+    // offers and transfers, indexed by cycle modulo 8
+    bit [3:0] ready_at [8];
+    int transfer_thread_at [8];
+    bit [3:0] ready_now;
+    bit [3:0] ready_prev;
+    int tag_now;
+    int tag_prev;
+    int bcast_cycle [THREADS];
+    int early_ready [THREADS];
+
+    // mispredict pipeline
+    bit report_valid [2];
+    int report_thread [2];
+    int report_tag [2];
+    chunk_record stage2_rec [THREADS];
+    int stage2_lane [THREADS];
+    flush_expect expects [$];
+
+    // recovery walk
+    int walk_thread;
+    int walk_prev_order;
+
+    // PC reads, indexed by cycle modulo 8
+    bit pc_read_at [8][2];
+    bit pc_check_at [8][2];
+    logic [127:0] pc_expect_at [8][2];
+
+    // coverage and totals
+    bit [7:0] offsets_seen;
+    bit crossing_seen;
+    bit dual_group_seen;
+    int retired_now;
+    int retired_total;
+    int squashed_total;
+    int walked_total;
+    int broadcasts;
+    int exceptions;
+    int beats;
+    int pc_checked;
+
+    // debug history, one sample a core cycle
+    real hist_time [HISTORY];
+    bit hist_valid [HISTORY];
+    int hist_lo [HISTORY][THREADS];
+    int hist_hi [HISTORY][THREADS];
+    bit [63:0] hist_head [HISTORY][THREADS];
+    bit [63:0] hist_tail [HISTORY][THREADS];
+    bit [3:0] hist_live_all [HISTORY];
+    bit [3:0] hist_live_any [HISTORY];
+    int hist_total_lo [HISTORY];
+    int hist_total_hi [HISTORY];
+    int frozen_lo [THREADS];
+    int frozen_hi [THREADS];
+    bit [63:0] frozen_head [THREADS];
+    bit [63:0] frozen_tail [THREADS];
+    bit [3:0] frozen_live_all;
+    bit [3:0] frozen_live_any;
+    int frozen_total_lo;
+    int frozen_total_hi;
+
+    function new(checker_log log, real core_period);
+      this.log = log;
+      this.core_period = core_period;
+      this.snap_margin = 4.0 * core_period;
+      cycle = 0;
+      now_ns = 0.0;
+      in_reset = 1;
+      serial_count = 0;
+      for (int c = 0; c < CHUNKS; c++) begin
+        owner[c] = null;
+        free_since[c] = 0;
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        next_order[t] = 0;
+        bcast_cycle[t] = -100;
+        early_ready[t] = -1;
+        stage2_rec[t] = null;
+        stage2_lane[t] = 0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        ready_at[i] = '0;
+        transfer_thread_at[i] = -1;
+        for (int p = 0; p < 2; p++) begin
+          pc_read_at[i][p] = 0;
+          pc_check_at[i][p] = 0;
+          pc_expect_at[i][p] = '0;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        report_valid[p] = 0;
+        report_thread[p] = 0;
+        report_tag[p] = 0;
+      end
+      ready_now = '0;
+      ready_prev = '0;
+      tag_now = 0;
+      tag_prev = 0;
+      walk_thread = -1;
+      walk_prev_order = 0;
+      offsets_seen = '0;
+      crossing_seen = 0;
+      dual_group_seen = 0;
+      retired_now = 0;
+      retired_total = 0;
+      squashed_total = 0;
+      walked_total = 0;
+      broadcasts = 0;
+      exceptions = 0;
+      beats = 0;
+      pc_checked = 0;
+      for (int h = 0; h < HISTORY; h++)
+        hist_valid[h] = 0;
+      clear_frozen();
+    endfunction
+
+    function void clear_frozen();
+      for (int t = 0; t < THREADS; t++) begin
+        frozen_lo[t] = 0;
+        frozen_hi[t] = 0;
+        frozen_head[t] = '0;
+        frozen_tail[t] = '0;
+      end
+      frozen_live_all = '0;
+      frozen_live_any = '0;
+      frozen_total_lo = 0;
+      frozen_total_hi = 0;
+    endfunction
+
+    // CYCLE FRAME
+
+    function void start_cycle(int k, real now);
+      cycle = k;
+      now_ns = now;
+      log.cycle = k;
+      log.now_ns = now;
+      transfer_thread_at[k % 8] = -1;
+      ready_at[k % 8] = '0;
+      pc_read_at[k % 8][0] = 0;
+      pc_read_at[k % 8][1] = 0;
+      pc_check_at[k % 8][0] = 0;
+      pc_check_at[k % 8][1] = 0;
+      retired_now = 0;
+    endfunction
+
+    function void finish_cycle();
+      ready_at[cycle % 8] = ready_now;
+      ready_prev = ready_now;
+      tag_prev = tag_now;
+      sample_debug();
+    endfunction
+
+    // The clear reaches the logic at the third edge after the reset falls.
+    function void core_clear();
+      freeze_debug();
+      for (int c = 0; c < CHUNKS; c++) begin
+        owner[c] = null;
+        free_since[c] = cycle;
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        threads[t].delete();
+        bcast_cycle[t] = -100;
+        early_ready[t] = -1;
+        stage2_rec[t] = null;
+      end
+      recent.delete();
+      expects.delete();
+      for (int p = 0; p < 2; p++)
+        report_valid[p] = 0;
+      for (int i = 0; i < 8; i++) begin
+        ready_at[i] = '0;
+        transfer_thread_at[i] = -1;
+        pc_read_at[i][0] = 0;
+        pc_read_at[i][1] = 0;
+      end
+      ready_prev = '0;
+      walk_thread = -1;
+      in_reset = 1;
+    endfunction
+
+    function void core_resume();
+      in_reset = 0;
+    endfunction
+
+    // THREAD LISTS
+
+    function bit thread_marked(int t);
+      foreach (threads[t][i])
+        if (threads[t][i].mark_pending)
+          return 1;
+      return 0;
+    endfunction
+
+    function void oldest_live(int t, output chunk_record rec, output int lane);
+      rec = null;
+      lane = 0;
+      foreach (threads[t][i]) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (threads[t][i].state[l] == LANE_LIVE) begin
+            rec = threads[t][i];
+            lane = l;
+            return;
+          end
+        end
+      end
+    endfunction
+
+    function int index_of(chunk_record rec);
+      foreach (threads[rec.thread][i])
+        if (threads[rec.thread][i] == rec)
+          return i;
+      return -1;
+    endfunction
+
+    function bit older(chunk_record a, int la, chunk_record b, int lb);
+      if (a.order != b.order)
+        return a.order < b.order;
+      return la < lb;
+    endfunction
+
+    function int held_lower(int t);
+      int n = 0;
+      foreach (threads[t][i])
+        if (threads[t][i].transfer_cycle <= cycle - 2)
+          n++;
+      return n;
+    endfunction
+
+    function bit idle();
+      foreach (threads[t]) begin
+        foreach (threads[t][i]) begin
+          if (threads[t][i].has_live() || threads[t][i].has_squashed() || threads[t][i].mark_pending)
+            return 0;
+        end
+        if (stage2_rec[t] != null)
+          return 0;
+      end
+      if (expects.size() != 0)
+        return 0;
+      if (report_valid[0] || report_valid[1])
+        return 0;
+      for (int i = 0; i < 4; i++)
+        if (pc_read_at[(cycle - i + 8) % 8][0] || pc_read_at[(cycle - i + 8) % 8][1])
+          return 0;
+      return 1;
+    endfunction
+
+    function int live_count(int t);
+      int n = 0;
+      foreach (threads[t][i])
+        for (int l = 0; l < LANES; l++)
+          if (threads[t][i].state[l] == LANE_LIVE)
+            n++;
+      return n;
+    endfunction
+
+    function int chunks_held(int t);
+      return threads[t].size();
+    endfunction
+
+    // RETIRE BUS
+
+    function void retire_outputs(logic [7:0] valid, logic [15:0] thread, logic [71:0] tag,
+                                 logic [511:0] payload, logic [7:0] group, logic [7:0] next,
+                                 logic [255:0] pc_head, logic [255:0] pc_next);
+      int group_thread [2];
+      int group_chunk [2][2];
+      bit group_crossed [2];
+      bit group_started [2];
+
+      if ($isunknown(valid)) begin
+        log.fail($sformatf("ret_valid is unknown (%b)", valid));
+        return;
+      end
+      if (in_reset) begin
+        if (valid != 0)
+          log.fail("ret_valid high while the core is in reset");
+        return;
+      end
+
+      for (int g = 0; g < 2; g++) begin
+        group_thread[g] = -1;
+        group_chunk[g][0] = -1;
+        group_chunk[g][1] = -1;
+        group_crossed[g] = 0;
+        group_started[g] = 0;
+      end
+
+      for (int i = 0; i < 8; i++) begin
+        int t;
+        int c;
+        int l;
+        int g;
+        int nx;
+        chunk_record rec;
+        chunk_record expected;
+        int expected_lane;
+        logic [127:0] record_pc;
+
+        if (!valid[i])
+          continue;
+        if ($isunknown({thread[2*i +: 2], tag[9*i +: 9], group[i], next[i]})) begin
+          log.fail($sformatf("retire slot %0d has unknown control fields", i));
+          continue;
+        end
+        t = thread[2*i +: 2];
+        c = tag[9*i + 3 +: 6];
+        l = tag[9*i +: 3];
+        g = group[i];
+        nx = next[i];
+        retired_now++;
+
+        // group rules
+        if (group_thread[g] < 0) begin
+          group_thread[g] = t;
+        end else if (group_thread[g] != t) begin
+          log.fail($sformatf("retire group %0d carries threads %0d and %0d", g, group_thread[g], t));
+        end
+        if (group_thread[1 - g] == t)
+          log.fail($sformatf("thread %0d retires in both groups", t));
+        if (nx == 0 && group_crossed[g])
+          log.fail($sformatf("retire slot %0d is in the head chunk after a slot of the next chunk", i));
+        if (group_chunk[g][nx] < 0) begin
+          group_chunk[g][nx] = c;
+        end else if (group_chunk[g][nx] != c) begin
+          log.fail($sformatf("retire group %0d names two chunks (%0d, %0d) with ret_next %0d", g, group_chunk[g][nx], c, nx));
+        end
+        if (nx == 1)
+          group_crossed[g] = 1;
+        if (!group_started[g] && nx == 0)
+          offsets_seen[l] = 1;
+        group_started[g] = 1;
+
+        rec = owner[c];
+        if (rec == null) begin
+          log.fail($sformatf("slot %0d retires tag %0d of chunk %0d, which holds no dispatched chunk", i, c * 8 + l, c));
+          continue;
+        end
+        if (rec.thread != t) begin
+          log.fail($sformatf("slot %0d retires %s as thread %0d", i, rec.name(l), t));
+          continue;
+        end
+
+        oldest_live(t, expected, expected_lane);
+        if (expected != rec || expected_lane != l) begin
+          case (rec.state[l])
+            LANE_SQUASHED, LANE_WALKED:
+              log.fail($sformatf("slot %0d retires %s, squashed by the broadcast in cycle %0d", i, rec.name(l), rec.squash_cycle[l]));
+            LANE_RETIRED:
+              log.fail($sformatf("slot %0d retires %s a second time", i, rec.name(l)));
+            LANE_EMPTY:
+              log.fail($sformatf("slot %0d retires %s, which holds no instruction", i, rec.name(l)));
+            default:
+              if (expected == null)
+                log.fail($sformatf("slot %0d retires %s out of order", i, rec.name(l)));
+              else
+                log.fail($sformatf("slot %0d retires %s out of order, the next is %s", i, rec.name(l), expected.name(expected_lane)));
+          endcase
+          if (rec.state[l] != LANE_LIVE)
+            continue;
+        end
+
+        if (rec.done_edge[l] < 0 || rec.done_edge[l] > cycle - 3)
+          log.fail($sformatf("slot %0d retires %s before its completion took effect (done at edge %0d)", i, rec.name(l), rec.done_edge[l]));
+        if (rec.exc_edge[l] >= 0 && rec.exc_edge[l] <= cycle - 3)
+          log.fail($sformatf("slot %0d retires %s, which completed with an exception", i, rec.name(l)));
+        if (payload[64*i +: 64] !== rec.payload[l])
+          log.fail($sformatf("slot %0d payload of %s is %h, dispatched %h", i, rec.name(l), payload[64*i +: 64], rec.payload[l]));
+        record_pc = nx ? pc_next[128*g +: 128] : pc_head[128*g +: 128];
+        if (record_pc !== rec.pc)
+          log.fail($sformatf("slot %0d PC record of %s (ret_next %0d) is %h, dispatched %h", i, rec.name(l), nx, record_pc, rec.pc));
+        rec.state[l] = LANE_RETIRED;
+        rec.retire_cycle[l] = cycle;
+        retired_total++;
+      end
+
+      for (int g = 0; g < 2; g++)
+        if (group_chunk[g][0] >= 0 && group_chunk[g][1] >= 0)
+          crossing_seen = 1;
+      if (group_thread[0] >= 0 && group_thread[1] >= 0)
+        dual_group_seen = 1;
+    endfunction
+
+    // FLUSH BROADCAST AND EXCEPTIONS
+
+    function void flush_outputs(logic [3:0] fvalid, logic [35:0] ftag, logic [3:0] fincl,
+                                logic exc_valid, logic [1:0] exc_thread, logic [8:0] exc_tag);
+      int exc_t;
+      chunk_record exc_rec;
+      int exc_lane;
+
+      if ($isunknown({fvalid, exc_valid})) begin
+        log.fail($sformatf("flush_valid %b or ret_exc_valid %b is unknown", fvalid, exc_valid));
+        return;
+      end
+      if (in_reset) begin
+        if (fvalid != 0 || exc_valid)
+          log.fail("flush or exception output high while the core is in reset");
+        return;
+      end
+
+      // exception at a head
+      exc_t = -1;
+      exc_rec = null;
+      exc_lane = 0;
+      if (exc_valid) begin
+        if ($isunknown({exc_thread, exc_tag})) begin
+          log.fail("ret_exc_thread or ret_exc_tag is unknown");
+        end else begin
+          chunk_record head;
+          int head_lane;
+          exc_t = exc_thread;
+          exc_rec = owner[exc_tag[8:3]];
+          exc_lane = exc_tag[2:0];
+          exceptions++;
+          if (exc_rec == null || exc_rec.thread != exc_t) begin
+            log.fail($sformatf("exception of thread %0d names tag %0d, not a chunk of that thread", exc_t, exc_tag));
+            exc_rec = null;
+          end else begin
+            oldest_live(exc_t, head, head_lane);
+            if (head != exc_rec || head_lane != exc_lane)
+              log.fail($sformatf("exception at %s, which is not the oldest entry of its thread", exc_rec.name(exc_lane)));
+            if (exc_rec.state[exc_lane] != LANE_LIVE)
+              log.fail($sformatf("exception at %s, which is not valid", exc_rec.name(exc_lane)));
+            if (exc_rec.exc_edge[exc_lane] < 0 || exc_rec.exc_edge[exc_lane] > cycle - 3)
+              log.fail($sformatf("exception at %s, which has not completed with an exception", exc_rec.name(exc_lane)));
+          end
+          if (fvalid[exc_t] !== 1'b1 || fincl[exc_t] !== 1'b1 || ftag[9*exc_t +: 9] !== exc_tag)
+            log.fail($sformatf("exception of thread %0d at tag %0d without the inclusive flush at that tag in the same cycle", exc_t, exc_tag));
+          for (int i = expects.size() - 1; i >= 0; i--)
+            if (expects[i].thread == exc_t && expects[i].cycle <= cycle + 1)
+              expects.delete(i);
+        end
+      end
+
+      for (int t = 0; t < THREADS; t++) begin
+        flush_expect expected;
+        expected = null;
+        foreach (expects[i])
+          if (expects[i].thread == t && expects[i].cycle == cycle)
+            expected = expects[i];
+
+        if (fvalid[t]) begin
+          int c;
+          int l;
+          if ($isunknown({ftag[9*t +: 9], fincl[t]})) begin
+            log.fail($sformatf("flush slot %0d has unknown fields", t));
+            continue;
+          end
+          c = ftag[9*t + 3 +: 6];
+          l = ftag[9*t +: 3];
+          broadcasts++;
+          if (t == exc_t) begin
+            if (exc_rec != null && fincl[t] && ftag[9*t +: 9] == exc_tag)
+              apply_squash(t, exc_rec, exc_lane, 1);
+          end else if (expected != null) begin
+            if (fincl[t])
+              log.fail($sformatf("flush of thread %0d is inclusive without an exception", t));
+            if (c != expected.rec.chunk || l != expected.lane) begin
+              log.fail($sformatf("flush of thread %0d at tag %0d, the report was for %s", t, c * 8 + l, expected.rec.name(expected.lane)));
+            end
+            apply_squash(t, expected.rec, expected.lane, fincl[t]);
+          end else begin
+            chunk_record rec;
+            rec = owner[c];
+            log.fail($sformatf("unexpected flush of thread %0d at tag %0d (inclusive %0d)", t, c * 8 + l, fincl[t]));
+            if (rec != null && rec.thread == t && rec.state[l] == LANE_LIVE)
+              apply_squash(t, rec, l, fincl[t]);
+          end
+        end else if (expected != null) begin
+          log.fail($sformatf("report of %s was due as a broadcast in this cycle", expected.rec.name(expected.lane)));
+        end
+      end
+
+      for (int i = expects.size() - 1; i >= 0; i--)
+        if (expects[i].cycle <= cycle)
+          expects.delete(i);
+    endfunction
+
+    function void apply_squash(int t, chunk_record rec, int lane, bit incl);
+      int idx;
+      int first;
+      bit any_live;
+
+      bcast_cycle[t] = cycle;
+      if (ready_at[(cycle + 7) % 8][t])
+        log.fail($sformatf("disp_ready of thread %0d was high in the cycle before its broadcast", t));
+      if (transfer_thread_at[(cycle + 7) % 8] == t)
+        log.fail($sformatf("a chunk of thread %0d was accepted in the cycle before its broadcast", t));
+
+      idx = index_of(rec);
+      if (idx < 0) begin
+        log.fail($sformatf("flush at %s, which is not in its thread's list", rec.name(lane)));
+        return;
+      end
+
+      // younger chunks go whole
+      for (int i = idx + 1; i < threads[t].size(); i++) begin
+        chunk_record younger;
+        younger = threads[t][i];
+        if (!younger.listed)
+          continue;
+        for (int l = 0; l < LANES; l++) begin
+          if (younger.state[l] == LANE_LIVE) begin
+            younger.state[l] = LANE_SQUASHED;
+            younger.squash_cycle[l] = cycle;
+            squashed_total++;
+          end
+        end
+        younger.listed = 0;
+        younger.last_squash = cycle;
+        mark(younger);
+      end
+
+      // the flush chunk keeps the lanes up to the flush point
+      first = incl ? lane : lane + 1;
+      any_live = 0;
+      for (int l = first; l < LANES; l++) begin
+        if (rec.state[l] == LANE_LIVE) begin
+          rec.state[l] = LANE_SQUASHED;
+          rec.squash_cycle[l] = cycle;
+          squashed_total++;
+          any_live = 1;
+        end
+      end
+      if (any_live)
+        rec.last_squash = cycle;
+      mark(rec);
+    endfunction
+
+    function void mark(chunk_record rec);
+      if (!rec.mark_pending)
+        rec.mark_first = cycle;
+      rec.mark_pending = 1;
+      rec.mark_last = cycle;
+    endfunction
+
+    // RECOVERY BUS
+
+    function void recovery_outputs(logic valid, logic [1:0] thread, logic [5:0] chunk,
+                                   logic [7:0] lane_valid, logic [255:0] word, logic last);
+      int t;
+      chunk_record rec;
+      chunk_record expected;
+      bit [7:0] lanes;
+      bit older_marked;
+
+      if ($isunknown(valid)) begin
+        log.fail("rcv_valid is unknown");
+        return;
+      end
+      if (!valid)
+        return;
+      if (in_reset) begin
+        log.fail("rcv_valid high while the core is in reset");
+        return;
+      end
+      if ($isunknown({thread, chunk, lane_valid, last})) begin
+        log.fail("recovery beat with unknown control fields");
+        return;
+      end
+      beats++;
+      t = thread;
+      if (walk_thread >= 0 && walk_thread != t)
+        log.fail($sformatf("recovery beat of thread %0d inside the walk of thread %0d", t, walk_thread));
+
+      rec = owner[chunk];
+      if (rec == null || rec.thread != t) begin
+        log.fail($sformatf("recovery beat of thread %0d reads chunk %0d, which the thread does not hold", t, chunk));
+        return;
+      end
+
+      // the beat must be the next chunk down the thread's order
+      expected = null;
+      foreach (threads[t][i]) begin
+        chunk_record candidate;
+        candidate = threads[t][i];
+        if (!candidate.mark_pending || candidate.mark_first > cycle - 2)
+          continue;
+        if (walk_thread == t && candidate.order >= walk_prev_order)
+          continue;
+        expected = candidate;
+      end
+      if (expected == null)
+        log.fail($sformatf("recovery beat of thread %0d chunk %0d, with no squashed chunk left to walk", t, chunk));
+      else if (expected != rec)
+        log.fail($sformatf("recovery beat of thread %0d reads chunk %0d, the walk is due at chunk %0d", t, chunk, expected.chunk));
+
+      // lanes squashed and not yet sent
+      lanes = '0;
+      for (int l = 0; l < LANES; l++)
+        if (rec.state[l] == LANE_SQUASHED && rec.squash_cycle[l] <= cycle - 2)
+          lanes[l] = 1;
+      if (lane_valid !== lanes)
+        log.fail($sformatf("recovery beat of thread %0d chunk %0d has lanes %b, squashed and not yet sent are %b", t, chunk, lane_valid, lanes));
+      for (int l = 0; l < LANES; l++)
+        if (lanes[l] && lane_valid[l] && word[32*l +: 32] !== rec.recovery[l])
+          log.fail($sformatf("recovery word of %s is %h, dispatched %h", rec.name(l), word[32*l +: 32], rec.recovery[l]));
+
+      older_marked = 0;
+      foreach (threads[t][i])
+        if (threads[t][i].mark_pending && threads[t][i].mark_first <= cycle - 2 && threads[t][i].order < rec.order)
+          older_marked = 1;
+      if (last !== !older_marked)
+        log.fail($sformatf("rcv_last is %0d on chunk %0d of thread %0d, expected %0d", last, chunk, t, !older_marked));
+
+      // the beat clears what it sent
+      for (int l = 0; l < LANES; l++) begin
+        if (lanes[l]) begin
+          rec.state[l] = LANE_WALKED;
+          walked_total++;
+        end
+      end
+      if (rec.mark_pending) begin
+        if (rec.mark_last <= cycle - 2)
+          rec.mark_pending = 0;
+        else
+          rec.mark_first = rec.mark_last;
+      end
+      walk_prev_order = rec.order;
+      walk_thread = last ? -1 : t;
+
+      if (last && !thread_marked(t)) begin
+        if (early_ready[t] >= 0 && early_ready[t] < cycle - 1)
+          log.fail($sformatf("disp_ready of thread %0d rose in cycle %0d, before its walk ended", t, early_ready[t]));
+        early_ready[t] = -1;
+      end
+    endfunction
+
+    // PC READ ANSWERS
+
+    function void pc_outputs(logic [1:0] rvalid, logic [255:0] data);
+      int idx;
+      idx = (cycle + 5) % 8;
+      if ($isunknown(rvalid)) begin
+        log.fail("pc_rvalid is unknown");
+        return;
+      end
+      for (int p = 0; p < 2; p++) begin
+        bit expected;
+        expected = !in_reset && pc_read_at[idx][p];
+        if (rvalid[p] != expected) begin
+          log.fail($sformatf("pc_rvalid[%0d] is %0d, a read three cycles earlier %s", p, rvalid[p], expected ? "was made" : "was not made"));
+        end else if (expected && pc_check_at[idx][p]) begin
+          pc_checked++;
+          if (data[128*p +: 128] !== pc_expect_at[idx][p])
+            log.fail($sformatf("PC read port %0d returned %h, dispatched %h", p, data[128*p +: 128], pc_expect_at[idx][p]));
+        end
+      end
+    endfunction
+
+    // RETURNS, WALK BOUND AND STAGE 1
+
+    function void settle();
+      // chunks that may be back in the pool by now
+      for (int t = 0; t < THREADS; t++) begin
+        bit older_live;
+        older_live = 0;
+        for (int i = 0; i < threads[t].size(); i++) begin
+          chunk_record rec;
+          bit live;
+          rec = threads[t][i];
+          live = rec.has_live();
+          if (!older_live && !live && !rec.has_squashed() && !rec.mark_pending
+              && (rec.last_squash < 0 || cycle >= rec.last_squash + DRAIN + 1)
+              && cycle >= rec.transfer_cycle + 5) begin
+            rec.release_cycle = cycle;
+            owner[rec.chunk] = null;
+            free_since[rec.chunk] = cycle;
+            recent.push_back(rec);
+            threads[t].delete(i);
+            i--;
+            continue;
+          end
+          if (live)
+            older_live = 1;
+        end
+      end
+      while (recent.size() > 0 && recent[0].release_cycle < cycle - 20)
+        void'(recent.pop_front());
+
+      // an offer made while the walk ran must be followed by its last beat
+      for (int t = 0; t < THREADS; t++) begin
+        if (early_ready[t] < 0)
+          continue;
+        if (!thread_marked(t)) begin
+          early_ready[t] = -1;
+        end else if (cycle >= early_ready[t] + 2) begin
+          log.fail($sformatf("disp_ready of thread %0d was high in cycle %0d while its recovery walk was pending", t, early_ready[t]));
+          early_ready[t] = -1;
+        end
+      end
+
+      stage1();
+    endfunction
+
+    // Reports captured at this edge are checked, compared and passed to stage 2.
+    function void stage1();
+      chunk_record winner_rec [THREADS];
+      int winner_lane [THREADS];
+
+      for (int t = 0; t < THREADS; t++) begin
+        winner_rec[t] = null;
+        winner_lane[t] = 0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        chunk_record rec;
+        int t;
+        int l;
+        if (!report_valid[p])
+          continue;
+        report_valid[p] = 0;
+        t = report_thread[p];
+        l = report_tag[p] % 8;
+        rec = owner[report_tag[p] / 8];
+        if (rec == null || rec.thread != t || rec.transfer_cycle > cycle - 2 || rec.state[l] != LANE_LIVE)
+          continue;
+        if (winner_rec[t] == null || older(rec, l, winner_rec[t], winner_lane[t])) begin
+          winner_rec[t] = rec;
+          winner_lane[t] = l;
+        end
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        if (winner_rec[t] != null && stage2_rec[t] != null
+            && !older(winner_rec[t], winner_lane[t], stage2_rec[t], stage2_lane[t]))
+          winner_rec[t] = null;
+        stage2_rec[t] = winner_rec[t];
+        stage2_lane[t] = winner_lane[t];
+        if (winner_rec[t] != null) begin
+          flush_expect e;
+          e = new(cycle + 2, t, winner_rec[t], winner_lane[t]);
+          expects.push_back(e);
+        end
+      end
+    endfunction
+
+    // DISPATCH OFFER
+
+    function void offer(logic [3:0] ready, logic [5:0] tag);
+      int total;
+      bit any;
+
+      ready_now = '0;
+      if ($isunknown(ready)) begin
+        log.fail($sformatf("disp_ready is unknown (%b)", ready));
+        return;
+      end
+      ready_now = ready;
+      any = |ready;
+      if (in_reset) begin
+        if (any)
+          log.fail("disp_ready high while the core is in reset");
+        return;
+      end
+      if (!any)
+        return;
+      if ($isunknown(tag)) begin
+        log.fail("disp_tag is unknown while disp_ready is high");
+        return;
+      end
+      tag_now = tag;
+
+      total = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        int held;
+        held = held_lower(t);
+        total += held;
+        if (!ready[t])
+          continue;
+        if (!ring.enable_possible(t, now_ns))
+          log.fail($sformatf("disp_ready of thread %0d is high, the thread has been disabled for more than 10 ring cycles", t));
+        if (held + ready_prev[t] >= ring.quota_max(t, now_ns))
+          log.fail($sformatf("disp_ready of thread %0d is high, it holds at least %0d chunks (offered last cycle %0d) against a quota of %0d",
+                             t, held, ready_prev[t], ring.quota_max(t, now_ns)));
+        if (bcast_cycle[t] == cycle)
+          log.fail($sformatf("disp_ready of thread %0d is high in the cycle of its broadcast", t));
+        if (thread_marked(t) && early_ready[t] < 0)
+          early_ready[t] = cycle;
+      end
+      if (CHUNKS - total - (|ready_prev) < 1)
+        log.fail($sformatf("disp_ready is high with at most %0d chunks free and %0d offered last cycle", CHUNKS - total, |ready_prev));
+
+      if (owner[tag] != null)
+        log.fail($sformatf("disp_tag %0d names a chunk in use (%s)", tag, owner[tag].name(0)));
+      if (ready_prev != 0 && tag == tag_prev)
+        log.fail($sformatf("disp_tag %0d is the chunk offered in the previous cycle", tag));
+      for (int c = 0; c < tag; c++) begin
+        if (owner[c] == null && free_since[c] <= cycle - 24 && !(ready_prev != 0 && c == tag_prev)) begin
+          log.fail($sformatf("disp_tag %0d while chunk %0d has been free since cycle %0d", tag, c, free_since[c]));
+          break;
+        end
+      end
+    endfunction
+
+    // REQUESTS
+
+    function chunk_record dispatch(int thread, int count_field, logic [511:0] payload,
+                                   logic [255:0] recovery, logic [127:0] pc, int tag);
+      chunk_record rec;
+      chunk_record old;
+      int count;
+
+      count = (count_field > LANES) ? LANES : count_field;
+      old = owner[tag];
+      if (old != null) begin
+        int idx;
+        idx = index_of(old);
+        if (idx >= 0)
+          threads[old.thread].delete(idx);
+      end
+      if (bcast_cycle[thread] == cycle)
+        log.fail($sformatf("a chunk of thread %0d is accepted in the cycle of its broadcast", thread));
+      rec = new(serial_count, tag, thread, next_order[thread], count, cycle);
+      serial_count++;
+      next_order[thread]++;
+      for (int l = 0; l < LANES; l++) begin
+        rec.payload[l] = payload[64*l +: 64];
+        rec.recovery[l] = recovery[32*l +: 32];
+      end
+      rec.pc = pc;
+      threads[thread].push_back(rec);
+      owner[tag] = rec;
+      transfer_thread_at[cycle % 8] = thread;
+      return rec;
+    endfunction
+
+    function void complete(int tag, bit exc);
+      chunk_record rec;
+      int l;
+      rec = owner[tag / 8];
+      l = tag % 8;
+      if (rec == null || rec.transfer_cycle > cycle - 1 || rec.state[l] != LANE_LIVE)
+        return;
+      if (rec.done_edge[l] < 0)
+        rec.done_edge[l] = cycle + 2;
+      if (exc && rec.exc_edge[l] < 0)
+        rec.exc_edge[l] = cycle + 2;
+    endfunction
+
+    function void report(int port, int thread, int tag);
+      report_valid[port] = 1;
+      report_thread[port] = thread;
+      report_tag[port] = tag;
+    endfunction
+
+    function void pc_read(int port, int chunk);
+      chunk_record rec;
+      rec = owner[chunk];
+      pc_read_at[cycle % 8][port] = 1;
+      pc_check_at[cycle % 8][port] = rec != null && rec.transfer_cycle <= cycle - 1 && rec.has_live();
+      pc_expect_at[cycle % 8][port] = (rec != null) ? rec.pc : '0;
+    endfunction
+
+    // END OF RUN
+
+    function void final_check();
+      for (int t = 0; t < THREADS; t++) begin
+        foreach (threads[t][i]) begin
+          chunk_record rec;
+          rec = threads[t][i];
+          for (int l = 0; l < LANES; l++) begin
+            if (rec.state[l] == LANE_LIVE)
+              log.fail($sformatf("%s never retired (done at edge %0d)", rec.name(l), rec.done_edge[l]));
+            if (rec.state[l] == LANE_SQUASHED)
+              log.fail($sformatf("%s was squashed in cycle %0d and never sent on the recovery bus", rec.name(l), rec.squash_cycle[l]));
+          end
+          if (rec.mark_pending && !rec.has_squashed())
+            log.fail($sformatf("thread %0d chunk %0d was never visited by its recovery walk", t, rec.chunk));
+        end
+      end
+      foreach (expects[i])
+        log.fail($sformatf("the broadcast of %s never came", expects[i].rec.name(expects[i].lane)));
+    endfunction
+
+    // DEBUG SNAPSHOTS
+
+    function void sample_debug();
+      int h;
+      h = cycle % HISTORY;
+      hist_valid[h] = 1;
+      hist_time[h] = now_ns;
+      if (in_reset) begin
+        for (int t = 0; t < THREADS; t++) begin
+          hist_lo[h][t] = frozen_lo[t];
+          hist_hi[h][t] = frozen_hi[t];
+          hist_head[h][t] = frozen_head[t];
+          hist_tail[h][t] = frozen_tail[t];
+        end
+        hist_live_all[h] = frozen_live_all;
+        hist_live_any[h] = frozen_live_any;
+        hist_total_lo[h] = frozen_total_lo;
+        hist_total_hi[h] = frozen_total_hi;
+        return;
+      end
+      hist_total_lo[h] = 0;
+      hist_total_hi[h] = 0;
+      hist_live_all[h] = '0;
+      hist_live_any[h] = '0;
+      for (int t = 0; t < THREADS; t++) begin
+        int lo;
+        int hi;
+        int youngest_listed;
+        bit [63:0] head;
+        bit [63:0] tail;
+        lo = 0;
+        hi = threads[t].size();
+        head = '0;
+        tail = '0;
+        youngest_listed = -1;
+        foreach (threads[t][i]) begin
+          if (threads[t][i].transfer_cycle <= cycle - 2)
+            lo++;
+          if (threads[t][i].has_live())
+            hist_live_all[h][t] = 1;
+          if (threads[t][i].listed) begin
+            head[threads[t][i].chunk] = 1;
+            youngest_listed = i;
+          end
+        end
+        for (int i = youngest_listed - 1; i <= youngest_listed; i++)
+          if (i >= 0)
+            tail[threads[t][i].chunk] = 1;
+        foreach (recent[i]) begin
+          if (recent[i].thread == t) begin
+            hi++;
+            head[recent[i].chunk] = 1;
+            tail[recent[i].chunk] = 1;
+          end
+        end
+        if (hi > 0)
+          hist_live_any[h][t] = 1;
+        hist_lo[h][t] = lo;
+        hist_hi[h][t] = hi;
+        hist_head[h][t] = head;
+        hist_tail[h][t] = tail;
+        hist_total_lo[h] += lo;
+        hist_total_hi[h] += hi;
+      end
+    endfunction
+
+    // Snapshots taken before the clear stay in the ring while the core is in reset.
+    function void freeze_debug();
+      real start;
+      start = now_ns - ring.snap_window - snap_margin;
+      clear_frozen();
+      frozen_live_all = '1;
+      frozen_total_lo = CHUNKS;
+      for (int t = 0; t < THREADS; t++)
+        frozen_lo[t] = CHUNKS;
+      for (int h = 0; h < HISTORY; h++) begin
+        if (!hist_valid[h] || hist_time[h] < start)
+          continue;
+        for (int t = 0; t < THREADS; t++) begin
+          if (hist_lo[h][t] < frozen_lo[t])
+            frozen_lo[t] = hist_lo[h][t];
+          if (hist_hi[h][t] > frozen_hi[t])
+            frozen_hi[t] = hist_hi[h][t];
+          frozen_head[t] |= hist_head[h][t];
+          frozen_tail[t] |= hist_tail[h][t];
+        end
+        frozen_live_all &= hist_live_all[h];
+        frozen_live_any |= hist_live_any[h];
+        if (hist_total_lo[h] < frozen_total_lo)
+          frozen_total_lo = hist_total_lo[h];
+        if (hist_total_hi[h] > frozen_total_hi)
+          frozen_total_hi = hist_total_hi[h];
+      end
+      for (int t = 0; t < THREADS; t++)
+        if (frozen_lo[t] > frozen_hi[t])
+          frozen_lo[t] = 0;
+      if (frozen_total_lo > frozen_total_hi)
+        frozen_total_lo = 0;
+    endfunction
+
+    // A read answer must match some snapshot the core could have sent.
+    function void check_debug(int addr, logic [31:0] value, real edge_ns, real window_ns, bit allow_reset_value);
+      int lo [THREADS];
+      int hi [THREADS];
+      bit [63:0] head [THREADS];
+      bit [63:0] tail [THREADS];
+      bit [3:0] live_all;
+      bit [3:0] live_any;
+      int total_lo;
+      int total_hi;
+      int samples;
+
+      if ($isunknown(value)) begin
+        log.fail($sformatf("ring read of register %0d returned unknown bits", addr));
+        return;
+      end
+      if (allow_reset_value && value == 0)
+        return;
+      samples = 0;
+      live_all = '1;
+      live_any = '0;
+      total_lo = CHUNKS;
+      total_hi = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        lo[t] = CHUNKS;
+        hi[t] = 0;
+        head[t] = '0;
+        tail[t] = '0;
+      end
+      for (int h = 0; h < HISTORY; h++) begin
+        if (!hist_valid[h] || hist_time[h] < edge_ns - window_ns - snap_margin || hist_time[h] > edge_ns + snap_margin)
+          continue;
+        samples++;
+        for (int t = 0; t < THREADS; t++) begin
+          if (hist_lo[h][t] < lo[t])
+            lo[t] = hist_lo[h][t];
+          if (hist_hi[h][t] > hi[t])
+            hi[t] = hist_hi[h][t];
+          head[t] |= hist_head[h][t];
+          tail[t] |= hist_tail[h][t];
+        end
+        live_all &= hist_live_all[h];
+        live_any |= hist_live_any[h];
+        if (hist_total_lo[h] < total_lo)
+          total_lo = hist_total_lo[h];
+        if (hist_total_hi[h] > total_hi)
+          total_hi = hist_total_hi[h];
+      end
+      if (samples == 0)
+        return;
+
+      if (addr == 8) begin
+        if (value[31:7] != 0)
+          log.fail($sformatf("FREE reads %h, bits 31:7 must be 0", value));
+        if (value[6:0] < CHUNKS - total_hi || value[6:0] > CHUNKS - total_lo)
+          log.fail($sformatf("FREE reads %0d, the core had %0d to %0d free in the snapshot window", value[6:0], CHUNKS - total_hi, CHUNKS - total_lo));
+      end else begin
+        int t;
+        t = addr - 9;
+        if (value[7] || value[15:14] != 0 || value[23:22] != 0 || value[31:25] != 0)
+          log.fail($sformatf("THREAD%0d reads %h, reserved bits must be 0", t, value));
+        if (value[6:0] < lo[t] || value[6:0] > hi[t])
+          log.fail($sformatf("THREAD%0d count reads %0d, the thread held %0d to %0d chunks in the snapshot window", t, value[6:0], lo[t], hi[t]));
+        if (live_all[t] && !value[24])
+          log.fail($sformatf("THREAD%0d reads no listed chunk, the thread held one throughout the snapshot window", t));
+        if (!live_any[t] && value[24])
+          log.fail($sformatf("THREAD%0d reads a listed chunk, the thread held none throughout the snapshot window", t));
+        if (value[24] && live_all[t]) begin
+          if (head[t] != 0 && !head[t][value[13:8]])
+            log.fail($sformatf("THREAD%0d head reads chunk %0d, not a chunk of the thread in the snapshot window", t, value[13:8]));
+          if (tail[t] != 0 && !tail[t][value[21:16]])
+            log.fail($sformatf("THREAD%0d tail reads chunk %0d, not a tail of the thread in the snapshot window", t, value[21:16]));
+        end
+      end
+    endfunction
+  endclass
+
+  // RING NODE MODEL
+
+  class ring_model;
+    checker_log log;
+    rob_model core;
+    real ring_period;
+    real cfg_window;
+    real snap_window;
+
+    bit [3:0] control;
+    bit [6:0] quota [THREADS];
+    cfg_point points [$];
+    bit in_reset;
+    real reset_start;
+    real reset_end;
+    real last_resume;
+
+    // what the node must send in the next ring cycle
+    bit exp_valid;
+    bit exp_write;
+    bit [5:0] exp_node;
+    bit [3:0] exp_addr;
+    bit [31:0] exp_data;
+    int exp_debug;
+    real exp_edge;
+
+    int taken;
+    int passed;
+    int answers;
+
+    function new(checker_log log, rob_model core, real ring_period, real core_period);
+      this.log = log;
+      this.core = core;
+      this.ring_period = ring_period;
+      this.cfg_window = 10.0 * ring_period + 2.0 * core_period;
+      this.snap_window = 12.0 * ring_period;
+      core.ring = this;
+      in_reset = 1;
+      reset_start = 0.0;
+      reset_end = 0.0;
+      last_resume = 0.0;
+      exp_valid = 0;
+      exp_write = 0;
+      exp_node = '0;
+      exp_addr = '0;
+      exp_data = '0;
+      exp_debug = -1;
+      exp_edge = 0.0;
+      taken = 0;
+      passed = 0;
+      answers = 0;
+      load_defaults(0.0);
+    endfunction
+
+    function void load_defaults(real t);
+      control = 4'hF;
+      for (int i = 0; i < THREADS; i++)
+        quota[i] = CHUNKS;
+      push_point(t);
+    endfunction
+
+    function void push_point(real t);
+      cfg_point p;
+      p = new();
+      p.time_ns = t;
+      p.enable = control;
+      for (int i = 0; i < THREADS; i++)
+        p.quota[i] = (quota[i] > CHUNKS) ? CHUNKS : quota[i];
+      points.push_back(p);
+      while (points.size() > 256)
+        void'(points.pop_front());
+    endfunction
+
+    function void ring_clear(real t);
+      in_reset = 1;
+      reset_start = t;
+      exp_valid = 0;
+      load_defaults(t);
+    endfunction
+
+    function void ring_resume(real t);
+      in_reset = 0;
+      reset_end = t;
+      last_resume = t;
+    endfunction
+
+    // CONFIGURATION IN FORCE IN THE CORE
+
+    // While the ring is in reset the core holds whatever it had before.
+    function real window_start(real t);
+      real s;
+      s = t - cfg_window;
+      if (in_reset || reset_end > s)
+        if (reset_start - cfg_window < s)
+          s = reset_start - cfg_window;
+      return s;
+    endfunction
+
+    function bit overlaps(int i, real s, real t);
+      if (points[i].time_ns > t)
+        return 0;
+      if (i == points.size() - 1)
+        return 1;
+      return points[i + 1].time_ns > s;
+    endfunction
+
+    function bit enable_possible(int th, real t);
+      real s;
+      s = window_start(t);
+      foreach (points[i])
+        if (overlaps(i, s, t) && points[i].enable[th])
+          return 1;
+      return 0;
+    endfunction
+
+    function bit enable_certain(int th, real t);
+      real s;
+      s = window_start(t);
+      foreach (points[i])
+        if (overlaps(i, s, t) && !points[i].enable[th])
+          return 0;
+      return 1;
+    endfunction
+
+    function int quota_max(int th, real t);
+      real s;
+      int q;
+      s = window_start(t);
+      q = 0;
+      foreach (points[i])
+        if (overlaps(i, s, t) && points[i].quota[th] > q)
+          q = points[i].quota[th];
+      return q;
+    endfunction
+
+    function int quota_min(int th, real t);
+      real s;
+      int q;
+      s = window_start(t);
+      q = CHUNKS;
+      foreach (points[i])
+        if (overlaps(i, s, t) && points[i].quota[th] < q)
+          q = points[i].quota[th];
+      return q;
+    endfunction
+
+    function logic [31:0] register_value(int addr);
+      case (addr)
+        0: return {28'b0, control};
+        1, 2, 3, 4: return {25'b0, quota[addr - 1]};
+        default: return 32'b0;
+      endcase
+    endfunction
+
+    // ONE RING CYCLE
+
+    // Outputs are those of this ring cycle; the inputs are taken at the edge that ends it.
+    function void step(real edge_ns,
+                       logic in_valid, logic in_write, logic [5:0] in_node, logic [3:0] in_addr, logic [31:0] in_data,
+                       logic out_valid, logic out_write, logic [5:0] out_node, logic [3:0] out_addr, logic [31:0] out_data);
+      if ($isunknown(out_valid)) begin
+        log.fail("ring_out_valid is unknown");
+      end else if (in_reset) begin
+        if (out_valid)
+          log.fail("ring_out_valid high while the ring is in reset");
+      end else if (exp_valid) begin
+        if (!out_valid) begin
+          log.fail($sformatf("ring packet (node %0d, addr %0d) was not passed on", exp_node, exp_addr));
+        end else if (out_write !== exp_write || out_node !== exp_node || out_addr !== exp_addr) begin
+          log.fail($sformatf("ring packet out is write %0d node %0d addr %0d, expected write %0d node %0d addr %0d",
+                             out_write, out_node, out_addr, exp_write, exp_node, exp_addr));
+        end else if (exp_debug >= 0) begin
+          answers++;
+          core.check_debug(exp_debug, out_data, exp_edge, snap_window,
+                           exp_edge - last_resume < snap_window + 2.0 * ring_period);
+        end else if (out_data !== exp_data) begin
+          log.fail($sformatf("ring packet out (node %0d addr %0d) carries %h, expected %h", exp_node, exp_addr, out_data, exp_data));
+        end else if (exp_node == NODE_ANSWER) begin
+          answers++;
+        end
+      end else if (out_valid) begin
+        log.fail("ring_out_valid high with no packet taken in the previous ring cycle");
+      end
+
+      exp_valid = 0;
+      exp_debug = -1;
+      if (in_reset || !in_valid)
+        return;
+      exp_valid = 1;
+      exp_write = in_write;
+      exp_addr = in_addr;
+      exp_data = in_data;
+      exp_edge = edge_ns;
+      if (in_node == 0) begin
+        taken++;
+        exp_node = NODE_ANSWER;
+        if (in_write) begin
+          if (in_addr == 0) begin
+            control = in_data[3:0];
+            push_point(edge_ns);
+          end else if (in_addr >= 1 && in_addr <= 4) begin
+            quota[in_addr - 1] = in_data[6:0];
+            push_point(edge_ns);
+          end
+        end else begin
+          if (in_addr >= 8 && in_addr <= 12)
+            exp_debug = in_addr;
+          else
+            exp_data = register_value(in_addr);
+        end
+      end else if (in_node == NODE_ANSWER) begin
+        passed++;
+        exp_node = in_node;
+      end else begin
+        passed++;
+        exp_node = in_node - 1;
+      end
+    endfunction
+  endclass
+
+endpackage
