@@ -67,7 +67,7 @@ taken at the previous edge nor the chunk offered in the previous cycle. It
 carries meaning only while some ``disp_ready`` bit is high.
 
 A thread has a flush in progress from the cycle after its report or exception
-is captured (cycle r+1 below) until the cycle after the last beat of its
+is captured (cycle r+1 below) through the cycle that shows the last beat of its
 recovery walk, or until stage 1 or 2 drops the report.
 
 Completion (south)
@@ -144,7 +144,8 @@ PC records of a group with no valid slot.
 
 An entry completed with an exception does not retire. When it is the oldest
 entry of its thread, ``ret_exc_valid`` shows it, and an inclusive flush of its
-thread at its tag is broadcast in the same cycle. Entries of the thread older
+thread at its tag is broadcast in the same cycle. At most one exception is shown
+a cycle; a second thread's waits for a later cycle. Entries of the thread older
 than it retire before.
 
 Recovery (north)
@@ -223,7 +224,9 @@ others  --          --    0       read 0, writes ignored
 Writes to read-only registers are ignored. A written enable or quota is in
 force in the core within 10 ring cycles of the edge that takes the write. The
 read-only registers are snapshots of the core, at most 12 ring cycles old while
-the core runs, and they keep their last values while the core is in reset.
+the core runs. They keep their last values while the core is in reset, and show
+the cleared core within 10 ring cycles after it. After a ring reset they read 0
+until the first snapshot arrives, within 10 ring cycles.
 
 A quota written below what a thread holds takes nothing away: the thread is
 not offered chunks until its count falls below the quota. An enable of 0 stops

@@ -136,7 +136,8 @@ cycle n+1 the allocation is applied, and at edge n+2:
   thread's next sequence number;
 - ``prev`` of the chunk is the thread's tail, ``link`` of the tail is the
   chunk, and the chunk becomes the tail (and the head, if the thread held
-  none);
+  none). A thread that holds no listed chunk has a stale tail, which may
+  belong to another thread by then, so its link is not written;
 - its entries are written as above;
 - all 28 macros write the chunk's row from the bundle registers.
 
@@ -230,7 +231,9 @@ cycle      action
 =========  ==================================================================
 r          report on ``mp_`` (arrives at 65% of the period)
 r+1        stage 1: the report is in the capture flops (edge r+1). Its entry
-           must be valid and its chunk owned by the thread. Its sequence
+           must be valid, its chunk listed and owned by the thread, and its
+           lane not below the head offset when the chunk is the head (retired
+           lanes keep their valid bits until the chunk is written again). Its sequence
            number is read. Two reports of one thread are compared, and each
            report against an exception of the thread and against the stage 2
            candidate of the thread. The oldest wins. The thread's retire is
@@ -248,7 +251,10 @@ three cycles after it arrives. Each thread has its own broadcast slot, so
 reports for different threads never wait for each other.
 
 Exceptions enter at stage 1, from the exception check of the head loop, with
-the inclusive flag set. The head is the thread's oldest entry, so an
+the inclusive flag set. One exception a cycle enters: that of ``pick0``, else
+that of ``pick1``. The other is found again when its thread is next picked.
+Only exceptions are inclusive, and they lie at the head, so an inclusive flush
+empties its thread. The head is the thread's oldest entry, so an
 exception wins against any report of its thread. The retire bus shows the
 exception (``ret_exc_``) in the same cycle as its broadcast.
 
@@ -281,13 +287,19 @@ Return of chunks
 ~~~~~~~~~~~~~~~~
 
 A chunk returns to the pool when it is not listed, its ``drain`` flag is
-clear and none of its lanes has ``rp`` set. The return of all such chunks is
+clear, none of its lanes has ``rp`` set, and its ``walk_wait`` flag is clear.
+``walk_wait`` is set for every chunk that a squash touches and cleared when the
+walk reads the chunk. It covers chunks with no lane to recover (an empty chunk,
+or a flush chunk that lost no instruction), whose ``prev`` link the walk still
+follows. The return of all such chunks is
 one bitmap write a cycle. A chunk that retires normally returns the cycle
 after it leaves the list. A squashed chunk, and a chunk that lost lanes to a
 flush and retired, returns at the later of the end of its thread's drain timer
 and the walk's read of its row and links.
 
-The drain timer gives the execution cluster its drain time: a completion or
+The drain flag clears when its thread's timer reads 0, so a squashed chunk
+returns at edge b+10 at the earliest after a broadcast in cycle b. The drain
+timer gives the execution cluster its drain time: a completion or
 report of a squashed entry may still arrive in the 8 cycles that follow the
 broadcast, and the entry's chunk is out of the pool until then, so such a
 request meets an entry that is not valid and is ignored.
@@ -312,8 +324,10 @@ w+2        ``rcv_`` shows the beat: thread, chunk x, lane valids (the copied
 =========  ==================================================================
 
 A walk pauses for a cycle in which a further squash of its thread is applied.
-When the final beat has been taken, the thread's walk is no longer pending and
-dispatch may be offered to it again.
+A new walk starts one cycle after it is queued, and one idle cycle separates
+two walks. The thread stays busy through the cycle in which its final beat is
+shown on ``rcv_``, so dispatch can be offered to it again two cycles after that
+beat at the earliest.
 
 Ring and crossings
 ~~~~~~~~~~~~~~~~~~
@@ -339,7 +353,16 @@ One round takes six ring cycles and a few core cycles, so a written value is in
 force in the core within 10 ring cycles (50 ns) of the edge that takes the
 write. The debug values (free chunks, and per thread its count, head, tail and
 whether it holds a chunk) cross the other way in the same kind of handshake,
-as snapshots, so a ring read never waits for the core.
+as snapshots, so a ring read never waits for the core. The core keeps its
+snapshot request low for 16 core cycles before each rise, so that a request
+cut short by a core reset is never taken by the ring while the holding register
+reloads. A ring reset sets the ring's snapshot acknowledge, which retires any
+request in flight, so the first snapshot after the reset is a fresh one.
+
+The holding register of the configuration has a clock gate that is not forced
+on during the ring's clear. Forcing it would reload the word at the clearing
+edge while the core may still be capturing it. The register has no clear, so
+nothing is lost.
 
 The crossings are qualified: the holding registers are stable while the
 request is high, and the capture is enabled only from the synchronized request.
