@@ -46,7 +46,7 @@
   "model": "tb/rob_model.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rob_func.sdc", "constraints/rob_shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/rob_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["Simultaneous Multithreading and the Slots It Fills", "A Realistic Study on Multithreaded Superscalar Processor Design"]}
 }
