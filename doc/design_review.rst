@@ -16,7 +16,7 @@ R1    a chunk dispatched with 5 entries never    high      a valid bit per entry
       retires, since C.5 to C.7 never                      count and squashed lanes are stored as  chunks of every count),
       complete; a stale completion to a                    done and not valid, retire as empty     ``test=mispredict`` (stale
       squashed lane passes an "allocated"                  slots; requests to entries that are     completions and reports
-      filter                                               not valid are ignored                   3 to 8 cycles after a
+      filter                                               not valid are ignored                   3 to 7 cycles after a
                                                                                                    broadcast)
 R2    a branch completes and reports in one      high      the report's capture flops hold the     ``test=mispredict``
       cycle; its younger entries retire before             thread's retire until the squash; the   (completion in the report's

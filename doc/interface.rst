@@ -222,7 +222,10 @@ others  --          --    0       read 0, writes ignored
 ======  ==========  ====  ======  ============================================
 
 Writes to read-only registers are ignored. A written enable or quota is in
-force in the core within 10 ring cycles of the edge that takes the write. The
+force in the core within 10 ring cycles of the edge that takes the write. A
+value written while the core is in reset is in force within 20 ring cycles of
+the end of that reset, since the first configuration after the reset may still
+carry the values from before the write. The
 read-only registers are snapshots of the core, at most 12 ring cycles old while
 the core runs. They keep their last values while the core is in reset, and show
 the cleared core within 10 ring cycles after it. After a ring reset they read 0
@@ -328,6 +331,8 @@ Rules for the neighbours
 ------------------------
 
 - A mispredicted branch's completion must not arrive before its report.
+- An entry completes at most once, and never after it has retired, since its
+  chunk can hold another instruction by then.
 - The execution cluster drops squashed work within 8 cycles of the broadcast:
   no completion or report of a squashed entry arrives in cycle b+8 or later for
   a broadcast in cycle b.

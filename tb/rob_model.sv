@@ -128,7 +128,7 @@ package rob_model_pkg;
 
   // CONFIGURATION AS WRITTEN OVER THE RING
 
-  class cfg_point;
+  class config_point;
     real time_ns;
     bit [3:0] enable;
     int quota [THREADS];
@@ -142,24 +142,25 @@ package rob_model_pkg;
     int cycle;
     real now_ns;
     real core_period;
-    real snap_margin;
+    real snapshot_margin;
     bit in_reset;
 
     chunk_record owner [CHUNKS];
     int free_since [CHUNKS];
+    int drain_thread [CHUNKS];        // last owner while its drain may still run, else -1
     chunk_record threads [THREADS][$];
     chunk_record recent [$];
     int next_order [THREADS];
     int serial_count;
 
-    // offers and transfers, indexed by cycle modulo 8
+    // offers and transfers by cycle
     bit [3:0] ready_at [8];
     int transfer_thread_at [8];
     bit [3:0] ready_now;
     bit [3:0] ready_prev;
     int tag_now;
     int tag_prev;
-    int bcast_cycle [THREADS];
+    int broadcast_cycle [THREADS];
     int early_ready [THREADS];
 
     // mispredict pipeline
@@ -174,7 +175,7 @@ package rob_model_pkg;
     int walk_thread;
     int walk_prev_order;
 
-    // PC reads, indexed by cycle modulo 8
+    // PC reads by cycle
     bit pc_read_at [8][2];
     bit pc_check_at [8][2];
     logic [127:0] pc_expect_at [8][2];
@@ -192,30 +193,30 @@ package rob_model_pkg;
     int beats;
     int pc_checked;
 
-    // debug history, one sample a core cycle
-    real hist_time [HISTORY];
-    bit hist_valid [HISTORY];
-    int hist_lo [HISTORY][THREADS];
-    int hist_hi [HISTORY][THREADS];
-    bit [63:0] hist_head [HISTORY][THREADS];
-    bit [63:0] hist_tail [HISTORY][THREADS];
-    bit [3:0] hist_live_all [HISTORY];
-    bit [3:0] hist_live_any [HISTORY];
-    int hist_total_lo [HISTORY];
-    int hist_total_hi [HISTORY];
-    int frozen_lo [THREADS];
-    int frozen_hi [THREADS];
+    // debug history
+    real history_time [HISTORY];
+    bit history_valid [HISTORY];
+    int history_low [HISTORY][THREADS];
+    int history_high [HISTORY][THREADS];
+    bit [63:0] history_head [HISTORY][THREADS];
+    bit [63:0] history_tail [HISTORY][THREADS];
+    bit [3:0] history_live_all [HISTORY];
+    bit [3:0] history_live_any [HISTORY];
+    int history_total_low [HISTORY];
+    int history_total_high [HISTORY];
+    int frozen_low [THREADS];
+    int frozen_high [THREADS];
     bit [63:0] frozen_head [THREADS];
     bit [63:0] frozen_tail [THREADS];
     bit [3:0] frozen_live_all;
     bit [3:0] frozen_live_any;
-    int frozen_total_lo;
-    int frozen_total_hi;
+    int frozen_total_low;
+    int frozen_total_high;
 
     function new(checker_log log, real core_period);
       this.log = log;
       this.core_period = core_period;
-      this.snap_margin = 4.0 * core_period;
+      this.snapshot_margin = 4.0 * core_period;
       cycle = 0;
       now_ns = 0.0;
       in_reset = 1;
@@ -223,10 +224,11 @@ package rob_model_pkg;
       for (int c = 0; c < CHUNKS; c++) begin
         owner[c] = null;
         free_since[c] = 0;
+        drain_thread[c] = -1;
       end
       for (int t = 0; t < THREADS; t++) begin
         next_order[t] = 0;
-        bcast_cycle[t] = -100;
+        broadcast_cycle[t] = -100;
         early_ready[t] = -1;
         stage2_rec[t] = null;
         stage2_lane[t] = 0;
@@ -263,21 +265,21 @@ package rob_model_pkg;
       beats = 0;
       pc_checked = 0;
       for (int h = 0; h < HISTORY; h++)
-        hist_valid[h] = 0;
+        history_valid[h] = 0;
       clear_frozen();
     endfunction
 
     function void clear_frozen();
       for (int t = 0; t < THREADS; t++) begin
-        frozen_lo[t] = 0;
-        frozen_hi[t] = 0;
+        frozen_low[t] = 0;
+        frozen_high[t] = 0;
         frozen_head[t] = '0;
         frozen_tail[t] = '0;
       end
       frozen_live_all = '0;
       frozen_live_any = '0;
-      frozen_total_lo = 0;
-      frozen_total_hi = 0;
+      frozen_total_low = 0;
+      frozen_total_high = 0;
     endfunction
 
     // CYCLE FRAME
@@ -303,16 +305,17 @@ package rob_model_pkg;
       sample_debug();
     endfunction
 
-    // The clear reaches the logic at the third edge after the reset falls.
+    // called at the third edge after the reset falls
     function void core_clear();
       freeze_debug();
       for (int c = 0; c < CHUNKS; c++) begin
         owner[c] = null;
         free_since[c] = cycle;
+        drain_thread[c] = -1;
       end
       for (int t = 0; t < THREADS; t++) begin
         threads[t].delete();
-        bcast_cycle[t] = -100;
+        broadcast_cycle[t] = -100;
         early_ready[t] = -1;
         stage2_rec[t] = null;
       end
@@ -338,7 +341,7 @@ package rob_model_pkg;
     // THREAD LISTS
 
     function bit thread_marked(int t);
-      foreach (threads[t][i])
+      for (int i = 0; i < threads[t].size(); i++)
         if (threads[t][i].mark_pending)
           return 1;
       return 0;
@@ -347,7 +350,7 @@ package rob_model_pkg;
     function void oldest_live(int t, output chunk_record rec, output int lane);
       rec = null;
       lane = 0;
-      foreach (threads[t][i]) begin
+      for (int i = 0; i < threads[t].size(); i++) begin
         for (int l = 0; l < LANES; l++) begin
           if (threads[t][i].state[l] == LANE_LIVE) begin
             rec = threads[t][i];
@@ -359,10 +362,23 @@ package rob_model_pkg;
     endfunction
 
     function int index_of(chunk_record rec);
-      foreach (threads[rec.thread][i])
+      for (int i = 0; i < threads[rec.thread].size(); i++)
         if (threads[rec.thread][i] == rec)
           return i;
       return -1;
+    endfunction
+
+    // The simulator may evaluate both operands of && and ||, so null handles are tested here on their own.
+    function bit holds(chunk_record rec, int t);
+      if (rec == null)
+        return 0;
+      return rec.thread == t;
+    endfunction
+
+    function bit live_entry(chunk_record rec, int t, int lane);
+      if (!holds(rec, t))
+        return 0;
+      return rec.state[lane] == LANE_LIVE;
     endfunction
 
     function bit older(chunk_record a, int la, chunk_record b, int lb);
@@ -373,7 +389,7 @@ package rob_model_pkg;
 
     function int held_lower(int t);
       int n = 0;
-      foreach (threads[t][i])
+      for (int i = 0; i < threads[t].size(); i++)
         if (threads[t][i].transfer_cycle <= cycle - 2)
           n++;
       return n;
@@ -381,7 +397,7 @@ package rob_model_pkg;
 
     function bit idle();
       foreach (threads[t]) begin
-        foreach (threads[t][i]) begin
+        for (int i = 0; i < threads[t].size(); i++) begin
           if (threads[t][i].has_live() || threads[t][i].has_squashed() || threads[t][i].mark_pending)
             return 0;
         end
@@ -400,7 +416,7 @@ package rob_model_pkg;
 
     function int live_count(int t);
       int n = 0;
-      foreach (threads[t][i])
+      for (int i = 0; i < threads[t].size(); i++)
         for (int l = 0; l < LANES; l++)
           if (threads[t][i].state[l] == LANE_LIVE)
             n++;
@@ -444,7 +460,7 @@ package rob_model_pkg;
         int c;
         int l;
         int g;
-        int nx;
+        int in_next;
         chunk_record rec;
         chunk_record expected;
         int expected_lane;
@@ -460,7 +476,7 @@ package rob_model_pkg;
         c = tag[9*i + 3 +: 6];
         l = tag[9*i +: 3];
         g = group[i];
-        nx = next[i];
+        in_next = next[i];
         retired_now++;
 
         // group rules
@@ -471,16 +487,16 @@ package rob_model_pkg;
         end
         if (group_thread[1 - g] == t)
           log.fail($sformatf("thread %0d retires in both groups", t));
-        if (nx == 0 && group_crossed[g])
+        if (in_next == 0 && group_crossed[g])
           log.fail($sformatf("retire slot %0d is in the head chunk after a slot of the next chunk", i));
-        if (group_chunk[g][nx] < 0) begin
-          group_chunk[g][nx] = c;
-        end else if (group_chunk[g][nx] != c) begin
-          log.fail($sformatf("retire group %0d names two chunks (%0d, %0d) with ret_next %0d", g, group_chunk[g][nx], c, nx));
+        if (group_chunk[g][in_next] < 0) begin
+          group_chunk[g][in_next] = c;
+        end else if (group_chunk[g][in_next] != c) begin
+          log.fail($sformatf("retire group %0d names two chunks (%0d, %0d) with ret_next %0d", g, group_chunk[g][in_next], c, in_next));
         end
-        if (nx == 1)
+        if (in_next == 1)
           group_crossed[g] = 1;
-        if (!group_started[g] && nx == 0)
+        if (!group_started[g] && in_next == 0)
           offsets_seen[l] = 1;
         group_started[g] = 1;
 
@@ -519,9 +535,9 @@ package rob_model_pkg;
           log.fail($sformatf("slot %0d retires %s, which completed with an exception", i, rec.name(l)));
         if (payload[64*i +: 64] !== rec.payload[l])
           log.fail($sformatf("slot %0d payload of %s is %h, dispatched %h", i, rec.name(l), payload[64*i +: 64], rec.payload[l]));
-        record_pc = nx ? pc_next[128*g +: 128] : pc_head[128*g +: 128];
+        record_pc = in_next ? pc_next[128*g +: 128] : pc_head[128*g +: 128];
         if (record_pc !== rec.pc)
-          log.fail($sformatf("slot %0d PC record of %s (ret_next %0d) is %h, dispatched %h", i, rec.name(l), nx, record_pc, rec.pc));
+          log.fail($sformatf("slot %0d PC record of %s (ret_next %0d) is %h, dispatched %h", i, rec.name(l), in_next, record_pc, rec.pc));
         rec.state[l] = LANE_RETIRED;
         rec.retire_cycle[l] = cycle;
         retired_total++;
@@ -538,7 +554,7 @@ package rob_model_pkg;
 
     function void flush_outputs(logic [3:0] fvalid, logic [35:0] ftag, logic [3:0] fincl,
                                 logic exc_valid, logic [1:0] exc_thread, logic [8:0] exc_tag);
-      int exc_t;
+      int exc_index;
       chunk_record exc_rec;
       int exc_lane;
 
@@ -553,7 +569,7 @@ package rob_model_pkg;
       end
 
       // exception at a head
-      exc_t = -1;
+      exc_index = -1;
       exc_rec = null;
       exc_lane = 0;
       if (exc_valid) begin
@@ -562,15 +578,15 @@ package rob_model_pkg;
         end else begin
           chunk_record head;
           int head_lane;
-          exc_t = exc_thread;
+          exc_index = exc_thread;
           exc_rec = owner[exc_tag[8:3]];
           exc_lane = exc_tag[2:0];
           exceptions++;
-          if (exc_rec == null || exc_rec.thread != exc_t) begin
-            log.fail($sformatf("exception of thread %0d names tag %0d, not a chunk of that thread", exc_t, exc_tag));
+          if (!holds(exc_rec, exc_index)) begin
+            log.fail($sformatf("exception of thread %0d names tag %0d, not a chunk of that thread", exc_index, exc_tag));
             exc_rec = null;
           end else begin
-            oldest_live(exc_t, head, head_lane);
+            oldest_live(exc_index, head, head_lane);
             if (head != exc_rec || head_lane != exc_lane)
               log.fail($sformatf("exception at %s, which is not the oldest entry of its thread", exc_rec.name(exc_lane)));
             if (exc_rec.state[exc_lane] != LANE_LIVE)
@@ -578,10 +594,10 @@ package rob_model_pkg;
             if (exc_rec.exc_edge[exc_lane] < 0 || exc_rec.exc_edge[exc_lane] > cycle - 3)
               log.fail($sformatf("exception at %s, which has not completed with an exception", exc_rec.name(exc_lane)));
           end
-          if (fvalid[exc_t] !== 1'b1 || fincl[exc_t] !== 1'b1 || ftag[9*exc_t +: 9] !== exc_tag)
-            log.fail($sformatf("exception of thread %0d at tag %0d without the inclusive flush at that tag in the same cycle", exc_t, exc_tag));
+          if (fvalid[exc_index] !== 1'b1 || fincl[exc_index] !== 1'b1 || ftag[9*exc_index +: 9] !== exc_tag)
+            log.fail($sformatf("exception of thread %0d at tag %0d without the inclusive flush at that tag in the same cycle", exc_index, exc_tag));
           for (int i = expects.size() - 1; i >= 0; i--)
-            if (expects[i].thread == exc_t && expects[i].cycle <= cycle + 1)
+            if (expects[i].thread == exc_index && expects[i].cycle <= cycle + 1)
               expects.delete(i);
         end
       end
@@ -603,9 +619,10 @@ package rob_model_pkg;
           c = ftag[9*t + 3 +: 6];
           l = ftag[9*t +: 3];
           broadcasts++;
-          if (t == exc_t) begin
-            if (exc_rec != null && fincl[t] && ftag[9*t +: 9] == exc_tag)
-              apply_squash(t, exc_rec, exc_lane, 1);
+          if (t == exc_index) begin
+            if (holds(exc_rec, t))
+              if (fincl[t] && ftag[9*t +: 9] == exc_tag)
+                apply_squash(t, exc_rec, exc_lane, 1);
           end else if (expected != null) begin
             if (fincl[t])
               log.fail($sformatf("flush of thread %0d is inclusive without an exception", t));
@@ -617,7 +634,7 @@ package rob_model_pkg;
             chunk_record rec;
             rec = owner[c];
             log.fail($sformatf("unexpected flush of thread %0d at tag %0d (inclusive %0d)", t, c * 8 + l, fincl[t]));
-            if (rec != null && rec.thread == t && rec.state[l] == LANE_LIVE)
+            if (live_entry(rec, t, l))
               apply_squash(t, rec, l, fincl[t]);
           end
         end else if (expected != null) begin
@@ -631,24 +648,30 @@ package rob_model_pkg;
     endfunction
 
     function void apply_squash(int t, chunk_record rec, int lane, bit incl);
-      int idx;
+      int index;
       int first;
       bit any_live;
 
-      bcast_cycle[t] = cycle;
+      broadcast_cycle[t] = cycle;
+
+      // The drain timer is the thread's, so a squash also holds the thread's chunks that wait on it.
+      for (int c = 0; c < CHUNKS; c++)
+        if (owner[c] == null && drain_thread[c] == t && free_since[c] < cycle + DRAIN)
+          free_since[c] = cycle + DRAIN;
+
       if (ready_at[(cycle + 7) % 8][t])
         log.fail($sformatf("disp_ready of thread %0d was high in the cycle before its broadcast", t));
       if (transfer_thread_at[(cycle + 7) % 8] == t)
         log.fail($sformatf("a chunk of thread %0d was accepted in the cycle before its broadcast", t));
 
-      idx = index_of(rec);
-      if (idx < 0) begin
+      index = index_of(rec);
+      if (index < 0) begin
         log.fail($sformatf("flush at %s, which is not in its thread's list", rec.name(lane)));
         return;
       end
 
       // younger chunks go whole
-      for (int i = idx + 1; i < threads[t].size(); i++) begin
+      for (int i = index + 1; i < threads[t].size(); i++) begin
         chunk_record younger;
         younger = threads[t][i];
         if (!younger.listed)
@@ -665,7 +688,7 @@ package rob_model_pkg;
         mark(younger);
       end
 
-      // the flush chunk keeps the lanes up to the flush point
+      // lanes after the flush point
       first = incl ? lane : lane + 1;
       any_live = 0;
       for (int l = first; l < LANES; l++) begin
@@ -718,14 +741,14 @@ package rob_model_pkg;
         log.fail($sformatf("recovery beat of thread %0d inside the walk of thread %0d", t, walk_thread));
 
       rec = owner[chunk];
-      if (rec == null || rec.thread != t) begin
+      if (!holds(rec, t)) begin
         log.fail($sformatf("recovery beat of thread %0d reads chunk %0d, which the thread does not hold", t, chunk));
         return;
       end
 
-      // the beat must be the next chunk down the thread's order
+      // next chunk down the order
       expected = null;
-      foreach (threads[t][i]) begin
+      for (int i = 0; i < threads[t].size(); i++) begin
         chunk_record candidate;
         candidate = threads[t][i];
         if (!candidate.mark_pending || candidate.mark_first > cycle - 2)
@@ -739,7 +762,7 @@ package rob_model_pkg;
       else if (expected != rec)
         log.fail($sformatf("recovery beat of thread %0d reads chunk %0d, the walk is due at chunk %0d", t, chunk, expected.chunk));
 
-      // lanes squashed and not yet sent
+      // squashed lanes not yet sent
       lanes = '0;
       for (int l = 0; l < LANES; l++)
         if (rec.state[l] == LANE_SQUASHED && rec.squash_cycle[l] <= cycle - 2)
@@ -751,13 +774,13 @@ package rob_model_pkg;
           log.fail($sformatf("recovery word of %s is %h, dispatched %h", rec.name(l), word[32*l +: 32], rec.recovery[l]));
 
       older_marked = 0;
-      foreach (threads[t][i])
+      for (int i = 0; i < threads[t].size(); i++)
         if (threads[t][i].mark_pending && threads[t][i].mark_first <= cycle - 2 && threads[t][i].order < rec.order)
           older_marked = 1;
       if (last !== !older_marked)
         log.fail($sformatf("rcv_last is %0d on chunk %0d of thread %0d, expected %0d", last, chunk, t, !older_marked));
 
-      // the beat clears what it sent
+      // clear what was sent
       for (int l = 0; l < LANES; l++) begin
         if (lanes[l]) begin
           rec.state[l] = LANE_WALKED;
@@ -783,21 +806,21 @@ package rob_model_pkg;
     // PC READ ANSWERS
 
     function void pc_outputs(logic [1:0] rvalid, logic [255:0] data);
-      int idx;
-      idx = (cycle + 5) % 8;
+      int index;
+      index = (cycle + 5) % 8;
       if ($isunknown(rvalid)) begin
         log.fail("pc_rvalid is unknown");
         return;
       end
       for (int p = 0; p < 2; p++) begin
         bit expected;
-        expected = !in_reset && pc_read_at[idx][p];
+        expected = !in_reset && pc_read_at[index][p];
         if (rvalid[p] != expected) begin
           log.fail($sformatf("pc_rvalid[%0d] is %0d, a read three cycles earlier %s", p, rvalid[p], expected ? "was made" : "was not made"));
-        end else if (expected && pc_check_at[idx][p]) begin
+        end else if (expected && pc_check_at[index][p]) begin
           pc_checked++;
-          if (data[128*p +: 128] !== pc_expect_at[idx][p])
-            log.fail($sformatf("PC read port %0d returned %h, dispatched %h", p, data[128*p +: 128], pc_expect_at[idx][p]));
+          if (data[128*p +: 128] !== pc_expect_at[index][p])
+            log.fail($sformatf("PC read port %0d returned %h, dispatched %h", p, data[128*p +: 128], pc_expect_at[index][p]));
         end
       end
     endfunction
@@ -805,7 +828,8 @@ package rob_model_pkg;
     // RETURNS, WALK BOUND AND STAGE 1
 
     function void settle();
-      // chunks that may be back in the pool by now
+      // chunks back in the pool
+      // A listed chunk also waits for the head to pass it, which is known only once older entries retire.
       for (int t = 0; t < THREADS; t++) begin
         bit older_live;
         older_live = 0;
@@ -814,12 +838,13 @@ package rob_model_pkg;
           bit live;
           rec = threads[t][i];
           live = rec.has_live();
-          if (!older_live && !live && !rec.has_squashed() && !rec.mark_pending
+          if ((!older_live || !rec.listed) && !live && !rec.has_squashed() && !rec.mark_pending
               && (rec.last_squash < 0 || cycle >= rec.last_squash + DRAIN + 1)
               && cycle >= rec.transfer_cycle + 5) begin
             rec.release_cycle = cycle;
             owner[rec.chunk] = null;
             free_since[rec.chunk] = cycle;
+            drain_thread[rec.chunk] = (rec.last_squash >= 0) ? t : -1;
             recent.push_back(rec);
             threads[t].delete(i);
             i--;
@@ -829,10 +854,14 @@ package rob_model_pkg;
             older_live = 1;
         end
       end
-      while (recent.size() > 0 && recent[0].release_cycle < cycle - 20)
+      while (recent.size() > 0) begin
+        if (recent[0].release_cycle >= cycle - 20)
+          break;
         void'(recent.pop_front());
+      end
 
-      // an offer made while the walk ran must be followed by its last beat
+      // offers during a walk
+      // An offer may come one cycle before the last beat shows, since the walk ends when that beat is read.
       for (int t = 0; t < THREADS; t++) begin
         if (early_ready[t] < 0)
           continue;
@@ -847,7 +876,7 @@ package rob_model_pkg;
       stage1();
     endfunction
 
-    // Reports captured at this edge are checked, compared and passed to stage 2.
+    // stage 1 of the reports
     function void stage1();
       chunk_record winner_rec [THREADS];
       int winner_lane [THREADS];
@@ -866,23 +895,29 @@ package rob_model_pkg;
         t = report_thread[p];
         l = report_tag[p] % 8;
         rec = owner[report_tag[p] / 8];
-        if (rec == null || rec.thread != t || rec.transfer_cycle > cycle - 2 || rec.state[l] != LANE_LIVE)
+        if (!live_entry(rec, t, l))
           continue;
-        if (winner_rec[t] == null || older(rec, l, winner_rec[t], winner_lane[t])) begin
+        if (rec.transfer_cycle > cycle - 2)
+          continue;
+        if (winner_rec[t] == null) begin
+          winner_rec[t] = rec;
+          winner_lane[t] = l;
+        end else if (older(rec, l, winner_rec[t], winner_lane[t])) begin
           winner_rec[t] = rec;
           winner_lane[t] = l;
         end
       end
       for (int t = 0; t < THREADS; t++) begin
-        if (winner_rec[t] != null && stage2_rec[t] != null
-            && !older(winner_rec[t], winner_lane[t], stage2_rec[t], stage2_lane[t]))
-          winner_rec[t] = null;
+        if (winner_rec[t] != null)
+          if (stage2_rec[t] != null)
+            if (!older(winner_rec[t], winner_lane[t], stage2_rec[t], stage2_lane[t]))
+              winner_rec[t] = null;
         stage2_rec[t] = winner_rec[t];
         stage2_lane[t] = winner_lane[t];
         if (winner_rec[t] != null) begin
-          flush_expect e;
-          e = new(cycle + 2, t, winner_rec[t], winner_lane[t]);
-          expects.push_back(e);
+          flush_expect expectation;
+          expectation = new(cycle + 2, t, winner_rec[t], winner_lane[t]);
+          expects.push_back(expectation);
         end
       end
     endfunction
@@ -925,7 +960,7 @@ package rob_model_pkg;
         if (held + ready_prev[t] >= ring.quota_max(t, now_ns))
           log.fail($sformatf("disp_ready of thread %0d is high, it holds at least %0d chunks (offered last cycle %0d) against a quota of %0d",
                              t, held, ready_prev[t], ring.quota_max(t, now_ns)));
-        if (bcast_cycle[t] == cycle)
+        if (broadcast_cycle[t] == cycle)
           log.fail($sformatf("disp_ready of thread %0d is high in the cycle of its broadcast", t));
         if (thread_marked(t) && early_ready[t] < 0)
           early_ready[t] = cycle;
@@ -956,12 +991,12 @@ package rob_model_pkg;
       count = (count_field > LANES) ? LANES : count_field;
       old = owner[tag];
       if (old != null) begin
-        int idx;
-        idx = index_of(old);
-        if (idx >= 0)
-          threads[old.thread].delete(idx);
+        int index;
+        index = index_of(old);
+        if (index >= 0)
+          threads[old.thread].delete(index);
       end
-      if (bcast_cycle[thread] == cycle)
+      if (broadcast_cycle[thread] == cycle)
         log.fail($sformatf("a chunk of thread %0d is accepted in the cycle of its broadcast", thread));
       rec = new(serial_count, tag, thread, next_order[thread], count, cycle);
       serial_count++;
@@ -973,6 +1008,7 @@ package rob_model_pkg;
       rec.pc = pc;
       threads[thread].push_back(rec);
       owner[tag] = rec;
+      drain_thread[tag] = -1;
       transfer_thread_at[cycle % 8] = thread;
       return rec;
     endfunction
@@ -982,7 +1018,9 @@ package rob_model_pkg;
       int l;
       rec = owner[tag / 8];
       l = tag % 8;
-      if (rec == null || rec.transfer_cycle > cycle - 1 || rec.state[l] != LANE_LIVE)
+      if (rec == null)
+        return;
+      if (rec.transfer_cycle > cycle - 1 || rec.state[l] != LANE_LIVE)
         return;
       if (rec.done_edge[l] < 0)
         rec.done_edge[l] = cycle + 2;
@@ -1000,15 +1038,19 @@ package rob_model_pkg;
       chunk_record rec;
       rec = owner[chunk];
       pc_read_at[cycle % 8][port] = 1;
-      pc_check_at[cycle % 8][port] = rec != null && rec.transfer_cycle <= cycle - 1 && rec.has_live();
-      pc_expect_at[cycle % 8][port] = (rec != null) ? rec.pc : '0;
+      pc_check_at[cycle % 8][port] = 0;
+      pc_expect_at[cycle % 8][port] = '0;
+      if (rec != null) begin
+        pc_check_at[cycle % 8][port] = rec.transfer_cycle <= cycle - 1 && rec.has_live();
+        pc_expect_at[cycle % 8][port] = rec.pc;
+      end
     endfunction
 
     // END OF RUN
 
     function void final_check();
       for (int t = 0; t < THREADS; t++) begin
-        foreach (threads[t][i]) begin
+        for (int i = 0; i < threads[t].size(); i++) begin
           chunk_record rec;
           rec = threads[t][i];
           for (int l = 0; l < LANES; l++) begin
@@ -1030,41 +1072,39 @@ package rob_model_pkg;
     function void sample_debug();
       int h;
       h = cycle % HISTORY;
-      hist_valid[h] = 1;
-      hist_time[h] = now_ns;
+      history_valid[h] = 1;
+      history_time[h] = now_ns;
       if (in_reset) begin
         for (int t = 0; t < THREADS; t++) begin
-          hist_lo[h][t] = frozen_lo[t];
-          hist_hi[h][t] = frozen_hi[t];
-          hist_head[h][t] = frozen_head[t];
-          hist_tail[h][t] = frozen_tail[t];
+          history_low[h][t] = frozen_low[t];
+          history_high[h][t] = frozen_high[t];
+          history_head[h][t] = frozen_head[t];
+          history_tail[h][t] = frozen_tail[t];
         end
-        hist_live_all[h] = frozen_live_all;
-        hist_live_any[h] = frozen_live_any;
-        hist_total_lo[h] = frozen_total_lo;
-        hist_total_hi[h] = frozen_total_hi;
+        history_live_all[h] = frozen_live_all;
+        history_live_any[h] = frozen_live_any;
+        history_total_low[h] = frozen_total_low;
+        history_total_high[h] = frozen_total_high;
         return;
       end
-      hist_total_lo[h] = 0;
-      hist_total_hi[h] = 0;
-      hist_live_all[h] = '0;
-      hist_live_any[h] = '0;
+      history_total_low[h] = 0;
+      history_total_high[h] = 0;
+      history_live_all[h] = '0;
+      history_live_any[h] = '0;
       for (int t = 0; t < THREADS; t++) begin
-        int lo;
-        int hi;
+        int low;
+        int high;
         int youngest_listed;
         bit [63:0] head;
         bit [63:0] tail;
-        lo = 0;
-        hi = threads[t].size();
+        low = 0;
+        high = threads[t].size();
         head = '0;
         tail = '0;
         youngest_listed = -1;
-        foreach (threads[t][i]) begin
+        for (int i = 0; i < threads[t].size(); i++) begin
           if (threads[t][i].transfer_cycle <= cycle - 2)
-            lo++;
-          if (threads[t][i].has_live())
-            hist_live_all[h][t] = 1;
+            low++;
           if (threads[t][i].listed) begin
             head[threads[t][i].chunk] = 1;
             youngest_listed = i;
@@ -1074,68 +1114,80 @@ package rob_model_pkg;
           if (i >= 0)
             tail[threads[t][i].chunk] = 1;
         foreach (recent[i]) begin
-          if (recent[i].thread == t) begin
-            hi++;
+          if (recent[i].thread == t && owner[recent[i].chunk] == null) begin
+            high++;
             head[recent[i].chunk] = 1;
             tail[recent[i].chunk] = 1;
           end
         end
-        if (hi > 0)
-          hist_live_any[h][t] = 1;
-        hist_lo[h][t] = lo;
-        hist_hi[h][t] = hi;
-        hist_head[h][t] = head;
-        hist_tail[h][t] = tail;
-        hist_total_lo[h] += lo;
-        hist_total_hi[h] += hi;
+        if (high > 0)
+          history_live_any[h][t] = 1;
+        history_low[h][t] = low;
+        history_high[h][t] = high;
+        history_head[h][t] = head;
+        history_tail[h][t] = tail;
+        history_total_low[h] += low;
+        history_total_high[h] += high;
+      end
+
+      // Retire decisions show three cycles late, so a thread is known to hold a listed chunk three cycles back.
+      if (cycle >= 3) begin
+        int back;
+        back = (cycle - 3) % HISTORY;
+        history_live_all[back] = '0;
+        for (int t = 0; t < THREADS; t++)
+          for (int i = 0; i < threads[t].size(); i++)
+            if (threads[t][i].transfer_cycle <= cycle - 5 && threads[t][i].has_live())
+              history_live_all[back][t] = 1;
       end
     endfunction
 
     // Snapshots taken before the clear stay in the ring while the core is in reset.
     function void freeze_debug();
       real start;
-      start = now_ns - ring.snap_window - snap_margin;
+      start = now_ns - ring.snapshot_window - snapshot_margin;
       clear_frozen();
       frozen_live_all = '1;
-      frozen_total_lo = CHUNKS;
+      frozen_total_low = CHUNKS;
       for (int t = 0; t < THREADS; t++)
-        frozen_lo[t] = CHUNKS;
+        frozen_low[t] = CHUNKS;
       for (int h = 0; h < HISTORY; h++) begin
-        if (!hist_valid[h] || hist_time[h] < start)
+        if (!history_valid[h] || history_time[h] < start)
           continue;
         for (int t = 0; t < THREADS; t++) begin
-          if (hist_lo[h][t] < frozen_lo[t])
-            frozen_lo[t] = hist_lo[h][t];
-          if (hist_hi[h][t] > frozen_hi[t])
-            frozen_hi[t] = hist_hi[h][t];
-          frozen_head[t] |= hist_head[h][t];
-          frozen_tail[t] |= hist_tail[h][t];
+          if (history_low[h][t] < frozen_low[t])
+            frozen_low[t] = history_low[h][t];
+          if (history_high[h][t] > frozen_high[t])
+            frozen_high[t] = history_high[h][t];
+          frozen_head[t] |= history_head[h][t];
+          frozen_tail[t] |= history_tail[h][t];
         end
-        frozen_live_all &= hist_live_all[h];
-        frozen_live_any |= hist_live_any[h];
-        if (hist_total_lo[h] < frozen_total_lo)
-          frozen_total_lo = hist_total_lo[h];
-        if (hist_total_hi[h] > frozen_total_hi)
-          frozen_total_hi = hist_total_hi[h];
+        frozen_live_all &= history_live_all[h];
+        frozen_live_any |= history_live_any[h];
+        if (history_total_low[h] < frozen_total_low)
+          frozen_total_low = history_total_low[h];
+        if (history_total_high[h] > frozen_total_high)
+          frozen_total_high = history_total_high[h];
       end
       for (int t = 0; t < THREADS; t++)
-        if (frozen_lo[t] > frozen_hi[t])
-          frozen_lo[t] = 0;
-      if (frozen_total_lo > frozen_total_hi)
-        frozen_total_lo = 0;
+        if (frozen_low[t] > frozen_high[t])
+          frozen_low[t] = 0;
+      if (frozen_total_low > frozen_total_high)
+        frozen_total_low = 0;
     endfunction
 
     // A read answer must match some snapshot the core could have sent.
     function void check_debug(int addr, logic [31:0] value, real edge_ns, real window_ns, bit allow_reset_value);
-      int lo [THREADS];
-      int hi [THREADS];
+      int low [THREADS];
+      int high [THREADS];
       bit [63:0] head [THREADS];
       bit [63:0] tail [THREADS];
       bit [3:0] live_all;
       bit [3:0] live_any;
-      int total_lo;
-      int total_hi;
+      int total_low;
+      int total_high;
       int samples;
+      int field;
 
       if ($isunknown(value)) begin
         log.fail($sformatf("ring read of register %0d returned unknown bits", addr));
@@ -1146,52 +1198,55 @@ package rob_model_pkg;
       samples = 0;
       live_all = '1;
       live_any = '0;
-      total_lo = CHUNKS;
-      total_hi = 0;
+      total_low = CHUNKS;
+      total_high = 0;
       for (int t = 0; t < THREADS; t++) begin
-        lo[t] = CHUNKS;
-        hi[t] = 0;
+        low[t] = CHUNKS;
+        high[t] = 0;
         head[t] = '0;
         tail[t] = '0;
       end
       for (int h = 0; h < HISTORY; h++) begin
-        if (!hist_valid[h] || hist_time[h] < edge_ns - window_ns - snap_margin || hist_time[h] > edge_ns + snap_margin)
+        if (!history_valid[h] || history_time[h] < edge_ns - window_ns - snapshot_margin || history_time[h] > edge_ns + snapshot_margin)
           continue;
         samples++;
         for (int t = 0; t < THREADS; t++) begin
-          if (hist_lo[h][t] < lo[t])
-            lo[t] = hist_lo[h][t];
-          if (hist_hi[h][t] > hi[t])
-            hi[t] = hist_hi[h][t];
-          head[t] |= hist_head[h][t];
-          tail[t] |= hist_tail[h][t];
+          if (history_low[h][t] < low[t])
+            low[t] = history_low[h][t];
+          if (history_high[h][t] > high[t])
+            high[t] = history_high[h][t];
+          head[t] |= history_head[h][t];
+          tail[t] |= history_tail[h][t];
         end
-        live_all &= hist_live_all[h];
-        live_any |= hist_live_any[h];
-        if (hist_total_lo[h] < total_lo)
-          total_lo = hist_total_lo[h];
-        if (hist_total_hi[h] > total_hi)
-          total_hi = hist_total_hi[h];
+        live_all &= history_live_all[h];
+        live_any |= history_live_any[h];
+        if (history_total_low[h] < total_low)
+          total_low = history_total_low[h];
+        if (history_total_high[h] > total_high)
+          total_high = history_total_high[h];
       end
       if (samples == 0)
         return;
 
+      field = value[6:0];
       if (addr == 8) begin
+        int least;
+        least = (total_high > CHUNKS) ? 0 : CHUNKS - total_high;
         if (value[31:7] != 0)
           log.fail($sformatf("FREE reads %h, bits 31:7 must be 0", value));
-        if (value[6:0] < CHUNKS - total_hi || value[6:0] > CHUNKS - total_lo)
-          log.fail($sformatf("FREE reads %0d, the core had %0d to %0d free in the snapshot window", value[6:0], CHUNKS - total_hi, CHUNKS - total_lo));
+        if (field < least || field > CHUNKS - total_low)
+          log.fail($sformatf("FREE reads %0d, the core had %0d to %0d free in the snapshot window", field, least, CHUNKS - total_low));
       end else begin
         int t;
         t = addr - 9;
         if (value[7] || value[15:14] != 0 || value[23:22] != 0 || value[31:25] != 0)
           log.fail($sformatf("THREAD%0d reads %h, reserved bits must be 0", t, value));
-        if (value[6:0] < lo[t] || value[6:0] > hi[t])
-          log.fail($sformatf("THREAD%0d count reads %0d, the thread held %0d to %0d chunks in the snapshot window", t, value[6:0], lo[t], hi[t]));
+        if (field < low[t] || field > high[t])
+          log.fail($sformatf("THREAD%0d count reads %0d, the thread held %0d to %0d chunks in the snapshot window", t, field, low[t], high[t]));
         if (live_all[t] && !value[24])
-          log.fail($sformatf("THREAD%0d reads no listed chunk, the thread held one throughout the snapshot window", t));
+          log.fail($sformatf("THREAD%0d reads %h, no listed chunk, the thread held one throughout the snapshot window", t, value));
         if (!live_any[t] && value[24])
-          log.fail($sformatf("THREAD%0d reads a listed chunk, the thread held none throughout the snapshot window", t));
+          log.fail($sformatf("THREAD%0d reads %h, a listed chunk, the thread held none throughout the snapshot window", t, value));
         if (value[24] && live_all[t]) begin
           if (head[t] != 0 && !head[t][value[13:8]])
             log.fail($sformatf("THREAD%0d head reads chunk %0d, not a chunk of the thread in the snapshot window", t, value[13:8]));
@@ -1208,25 +1263,28 @@ package rob_model_pkg;
     checker_log log;
     rob_model core;
     real ring_period;
-    real cfg_window;
-    real snap_window;
+    real config_window;
+    real snapshot_window;
 
     bit [3:0] control;
     bit [6:0] quota [THREADS];
-    cfg_point points [$];
+    config_point points [$];
     bit in_reset;
     real reset_start;
     real reset_end;
     real last_resume;
+    bit core_in_reset;
+    real core_reset_start;
+    real core_reset_end;
 
-    // what the node must send in the next ring cycle
-    bit exp_valid;
-    bit exp_write;
-    bit [5:0] exp_node;
-    bit [3:0] exp_addr;
-    bit [31:0] exp_data;
-    int exp_debug;
-    real exp_edge;
+    // packet due next ring cycle
+    bit pending_valid;
+    bit pending_write;
+    bit [5:0] pending_node;
+    bit [3:0] pending_addr;
+    bit [31:0] pending_data;
+    int pending_debug;
+    real pending_edge;
 
     int taken;
     int passed;
@@ -1236,35 +1294,34 @@ package rob_model_pkg;
       this.log = log;
       this.core = core;
       this.ring_period = ring_period;
-      this.cfg_window = 10.0 * ring_period + 2.0 * core_period;
-      this.snap_window = 12.0 * ring_period;
+      this.config_window = 10.0 * ring_period + 2.0 * core_period;
+      this.snapshot_window = 12.0 * ring_period;
       core.ring = this;
       in_reset = 1;
       reset_start = 0.0;
       reset_end = 0.0;
       last_resume = 0.0;
-      exp_valid = 0;
-      exp_write = 0;
-      exp_node = '0;
-      exp_addr = '0;
-      exp_data = '0;
-      exp_debug = -1;
-      exp_edge = 0.0;
+      core_in_reset = 1;
+      core_reset_start = 0.0;
+      core_reset_end = 0.0;
+      pending_valid = 0;
+      pending_write = 0;
+      pending_node = '0;
+      pending_addr = '0;
+      pending_data = '0;
+      pending_debug = -1;
+      pending_edge = 0.0;
       taken = 0;
       passed = 0;
       answers = 0;
-      load_defaults(0.0);
-    endfunction
-
-    function void load_defaults(real t);
       control = 4'hF;
       for (int i = 0; i < THREADS; i++)
         quota[i] = CHUNKS;
-      push_point(t);
+      push_point(0.0);
     endfunction
 
     function void push_point(real t);
-      cfg_point p;
+      config_point p;
       p = new();
       p.time_ns = t;
       p.enable = control;
@@ -1275,28 +1332,46 @@ package rob_model_pkg;
         void'(points.pop_front());
     endfunction
 
+    // The reset values can reach the core only once the ring runs again.
     function void ring_clear(real t);
       in_reset = 1;
       reset_start = t;
-      exp_valid = 0;
-      load_defaults(t);
+      pending_valid = 0;
+      control = 4'hF;
+      for (int i = 0; i < THREADS; i++)
+        quota[i] = CHUNKS;
     endfunction
 
     function void ring_resume(real t);
       in_reset = 0;
       reset_end = t;
       last_resume = t;
+      push_point(t);
+    endfunction
+
+    function void core_clear(real t);
+      core_in_reset = 1;
+      core_reset_start = t;
+    endfunction
+
+    function void core_resume(real t);
+      core_in_reset = 0;
+      core_reset_end = t;
     endfunction
 
     // CONFIGURATION IN FORCE IN THE CORE
 
-    // While the ring is in reset the core holds whatever it had before.
+    // While the ring is in reset the core holds whatever it had before. A core reset
+    // stalls the handshake, so the first word after it may have been loaded before the reset.
     function real window_start(real t);
       real s;
-      s = t - cfg_window;
+      s = t - config_window;
       if (in_reset || reset_end > s)
-        if (reset_start - cfg_window < s)
-          s = reset_start - cfg_window;
+        if (reset_start - config_window < s)
+          s = reset_start - config_window;
+      if (core_in_reset || core_reset_end > t - config_window)
+        if (core_reset_start - config_window < s)
+          s = core_reset_start - config_window;
       return s;
     endfunction
 
@@ -1358,7 +1433,7 @@ package rob_model_pkg;
 
     // ONE RING CYCLE
 
-    // Outputs are those of this ring cycle; the inputs are taken at the edge that ends it.
+    // The outputs are this ring cycle's, and the inputs are taken at the edge that ends it.
     function void step(real edge_ns,
                        logic in_valid, logic in_write, logic [5:0] in_node, logic [3:0] in_addr, logic [31:0] in_data,
                        logic out_valid, logic out_write, logic [5:0] out_node, logic [3:0] out_addr, logic [31:0] out_data);
@@ -1367,37 +1442,37 @@ package rob_model_pkg;
       end else if (in_reset) begin
         if (out_valid)
           log.fail("ring_out_valid high while the ring is in reset");
-      end else if (exp_valid) begin
+      end else if (pending_valid) begin
         if (!out_valid) begin
-          log.fail($sformatf("ring packet (node %0d, addr %0d) was not passed on", exp_node, exp_addr));
-        end else if (out_write !== exp_write || out_node !== exp_node || out_addr !== exp_addr) begin
+          log.fail($sformatf("ring packet (node %0d, addr %0d) was not passed on", pending_node, pending_addr));
+        end else if (out_write !== pending_write || out_node !== pending_node || out_addr !== pending_addr) begin
           log.fail($sformatf("ring packet out is write %0d node %0d addr %0d, expected write %0d node %0d addr %0d",
-                             out_write, out_node, out_addr, exp_write, exp_node, exp_addr));
-        end else if (exp_debug >= 0) begin
+                             out_write, out_node, out_addr, pending_write, pending_node, pending_addr));
+        end else if (pending_debug >= 0) begin
           answers++;
-          core.check_debug(exp_debug, out_data, exp_edge, snap_window,
-                           exp_edge - last_resume < snap_window + 2.0 * ring_period);
-        end else if (out_data !== exp_data) begin
-          log.fail($sformatf("ring packet out (node %0d addr %0d) carries %h, expected %h", exp_node, exp_addr, out_data, exp_data));
-        end else if (exp_node == NODE_ANSWER) begin
+          core.check_debug(pending_debug, out_data, pending_edge, snapshot_window,
+                           pending_edge - last_resume < snapshot_window + 2.0 * ring_period);
+        end else if (out_data !== pending_data) begin
+          log.fail($sformatf("ring packet out (node %0d addr %0d) carries %h, expected %h", pending_node, pending_addr, out_data, pending_data));
+        end else if (pending_node == NODE_ANSWER) begin
           answers++;
         end
       end else if (out_valid) begin
         log.fail("ring_out_valid high with no packet taken in the previous ring cycle");
       end
 
-      exp_valid = 0;
-      exp_debug = -1;
+      pending_valid = 0;
+      pending_debug = -1;
       if (in_reset || !in_valid)
         return;
-      exp_valid = 1;
-      exp_write = in_write;
-      exp_addr = in_addr;
-      exp_data = in_data;
-      exp_edge = edge_ns;
+      pending_valid = 1;
+      pending_write = in_write;
+      pending_addr = in_addr;
+      pending_data = in_data;
+      pending_edge = edge_ns;
       if (in_node == 0) begin
         taken++;
-        exp_node = NODE_ANSWER;
+        pending_node = NODE_ANSWER;
         if (in_write) begin
           if (in_addr == 0) begin
             control = in_data[3:0];
@@ -1408,16 +1483,16 @@ package rob_model_pkg;
           end
         end else begin
           if (in_addr >= 8 && in_addr <= 12)
-            exp_debug = in_addr;
+            pending_debug = in_addr;
           else
-            exp_data = register_value(in_addr);
+            pending_data = register_value(in_addr);
         end
       end else if (in_node == NODE_ANSWER) begin
         passed++;
-        exp_node = in_node;
+        pending_node = in_node;
       end else begin
         passed++;
-        exp_node = in_node - 1;
+        pending_node = in_node - 1;
       end
     endfunction
   endclass
