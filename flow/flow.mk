@@ -1,0 +1,78 @@
+# LAYOUT SETTINGS
+DESIGN ?= rob
+BUILD_DIR ?= build/$(DESIGN)
+LAYOUT_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
+PLACE_DIR = $(BUILD_DIR)/place
+PICTURE_DIR = $(BUILD_DIR)/picture
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+export PLATFORM_DIR
+
+STAGE_TIMER = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(@D)/runtime.txt
+
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FUNC_SDC) tools/pnr.mk \
+	flow/settings.tcl flow/technology.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/pins.tcl flow/power_grid.tcl
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(FUNC_SDC) tools/pnr.mk \
+	flow/settings.tcl flow/technology.tcl flow/place.tcl flow/pins.tcl \
+	flow/spare_cells.tcl flow/scan_stitch.tcl
+PICTURE_INPUTS = $(PLACE_DIR)/$(DESIGN).def flow/settings.tcl flow/picture.tcl
+
+.PHONY: floorplan place picture check-layout check-layout-selftest
+
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
+place: $(PLACE_DIR)/$(DESIGN).def
+picture: $(PICTURE_DIR)/$(DESIGN).png
+
+# INPUT DIGESTS
+$(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call update_digest,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
+
+$(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call update_digest,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(PICTURE_DIR)/inputs.sha256: $(PICTURE_INPUTS) FORCE
+	$(call update_digest,$(PICTURE_INPUTS),openroad -version)
+
+# STAGES
+$(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(@D) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(FUNC_SDC) \
+	$(STAGE_TIMER) $(call pnr_run,flow/floorplan.tcl,$(@D)/floorplan.log)
+	@cat $(@D)/reports/floorplan.rpt
+
+$(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
+	$(STAGE_TIMER) $(call pnr_run,flow/place.tcl,$(@D)/place.log)
+	@cat $(@D)/reports/setup.rpt
+
+$(PLACE_DIR)/$(DESIGN).v: $(PLACE_DIR)/$(DESIGN).def ;
+
+$(PICTURE_DIR)/$(DESIGN).png: $(PICTURE_DIR)/inputs.sha256
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# LAYOUT CHECK
+CHECK_LAYOUT = python3 scripts/check_layout.py --settings flow/settings.tcl \
+	$(foreach lef,$(LEF_FILES),--lef $(lef))
+
+check-layout: $(PLACE_DIR)/$(DESIGN).def
+	$(CHECK_LAYOUT) --floorplan $(FLOORPLAN_DIR)/$(DESIGN).def --placed $<
+
+# The check must reject the hand-made layout, and for the reasons planted in it.
+check-layout-selftest:
+	@mkdir -p $(BUILD_DIR)
+	@if $(CHECK_LAYOUT) --floorplan tests/cases/layout_bad.def --placed tests/cases/layout_bad.def \
+		> $(BUILD_DIR)/check_layout_selftest.log 2>&1; then \
+		echo "check_layout.py passed a bad layout"; exit 1; fi
+	@for miss in utilization aspect halo edge orientation chain domain layer; do \
+		grep -q "FAIL.*$$miss" $(BUILD_DIR)/check_layout_selftest.log || \
+		{ echo "check_layout.py missed the planted $$miss fault"; exit 1; }; done
+	@echo "check_layout.py rejects tests/cases/layout_bad.def as expected"
