@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0, 4.0]
 output_ns = [0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
