@@ -27,3 +27,28 @@ include tools/equiv.mk
 
 clean:
 	rm -rf $(BUILD)
+
+# CHECKS
+SIGNOFF_OUT := build/signoff
+
+check-slack: $(BUILD)/place/rob.def
+	python3 scripts/check_slack.py --stage place --setup $(BUILD)/place/reports/setup.rpt --hold $(BUILD)/place/reports/hold.rpt
+
+# The slack check must reject a report with negative setup slack.
+check-slack-selftest:
+	@if python3 scripts/check_slack.py --stage place --setup tests/cases/setup_negative.rpt \
+		--hold tests/cases/hold_positive.rpt --pending /dev/null; then \
+		echo "check_slack.py passed negative slack"; exit 1; fi
+	@echo "check_slack.py rejects tests/cases/setup_negative.rpt as expected"
+
+signoff-function:
+	signoff run signoff/rob.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(BUILD)/place/rob.def
+	signoff run signoff/rob.toml --early $(BUILD)/place/rob.def --out $(SIGNOFF_OUT)/early
+
+# The test command of the README, run by CI on every landing.
+ci: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest signoff-early
+	$(MAKE) equiv NETLIST=$(BUILD)/place/rob.v
+
+.PHONY: check-slack check-slack-selftest signoff-function signoff-early ci
