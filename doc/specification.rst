@@ -499,13 +499,22 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized for 62%
 utilization at the start (standard cells after scan insertion, plus macros,
-over the core area). The plan's estimate is 8,000 um2 of standard cells and
+over the core area). The plan's estimate was 8,000 um2 of standard cells and
 28 x 234 um2 = 6,552 um2 of macros: 14,552 / 0.62 = 23,471 um2, or a core of
-about 188 x 125 um. The outline is fixed at RTL freeze from the measured cell
-area.
+about 188 x 125 um. The first placement measured 7,845 um2 of standard cells
+after the scan swap and 6,554 um2 of macros, which gives a core target of
+23,224 um2. Rounded to whole rows (2.16 um steps of height) and to a width
+that keeps every macro column on the site and M5 grid (0.324 um steps), the
+core is 186.62 x 124.47 um (23,229 um2, aspect 1.499), with a 4.32 um margin,
+so the die is 195.26 x 133.11 um. The outline is fixed at RTL freeze from the
+measured cell area.
 
 - North band: the 16 payload macros, the 4 recovery macros and the 4 retire PC
-  macros (copies 2 and 3), in two rows whose pin edges face a shared channel.
+  macros (copies 2 and 3), in two rows of six columns. In each column a
+  mirrored macro and an unmirrored one turn their pin edges toward each other
+  across a 13.95 um channel. Columns 0 to 3 hold payload lanes 2k and 2k+1,
+  copy 0 above copy 1; columns 4 and 5 hold the retire PC copies above the
+  recovery macros.
   The dispatch bundle registers sit under them, and the retire and recovery
   output registers along the north edge.
 - Middle: the head advance, the allocator and the flush control, between the
@@ -514,40 +523,47 @@ area.
   registers feed from the south edge, the mispredict capture and broadcast
   flops next to their pins, and the 4 PC read macros (copies 0 and 1) beside the
   PC read pins.
-- East edge: the ring node and its crossings.
-- West edge: the scan ports.
+- East edge: the ring node and its crossings, with ``clk_ring`` and
+  ``rst_ring_n``.
+- West edge: the scan ports, with ``clk_core``, ``rst_core_n`` and
+  ``scan_en`` at mid-height.
 
 Pins per edge, at ``CHUNKS`` = 64:
 
 ======  =====  ==========================================================
 edge    pins   against the tracks
 ======  =====  ==========================================================
-north   2,333  903 dispatch inputs, 10 dispatch outputs, 1,146 retire and
-               274 recovery outputs. On 188 um, every second track of M3
-               (0.072 um) and M5 (0.096 um) gives 2,611 + 1,958 = 4,569
+north   2,335  903 dispatch inputs, 10 dispatch outputs, 1,148 retire and
+               274 recovery outputs. On 187 um, every second track of M3
+               (0.072 um) and M5 (0.096 um) gives 2,592 + 1,944 = 4,536
                places, so the pins take 51% of them.
 south   472    completion, mispredict, flush and PC read
-east    88     ring in and out
-west    35     scan
+east    90     ring in and out, ``clk_ring``, ``rst_ring_n``
+west    37     scan, ``clk_core``, ``rst_core_n``
 ======  =====  ==========================================================
 
 Power
 ~~~~~
 
-The grid is M1 and M2 rails under the rows, M8 and M9 straps over the whole
-block, and a grid over the macros that joins their M4 pins. M8 and M9 carry
+The grid is M1 and M2 rails under the rows, pairs of M5 straps every 5.4 um
+that climb to M8 in one via stack, M8 straps (0.544 um) every 5.4 um and M9
+straps (1.6 um) every 10.8 um over the whole block, and over each macro two M5
+pairs that join its M4 rails and rise to M8. The M9 straps are the block's
+supply pins. M8 and M9 carry
 power only. Signals use M2 to M7. The static drop must stay within 3% of each
 rail (21 mV at 0.7 V, the typical corner at which power is computed), with
 2.5 mW for each of the 28 macros (70 mW, 100 mA at 0.7 V) on top of the cells.
 The drop is computed with feed points that stand for the chip's bumps, not at
-every strap.
+every strap. An estimate at the layout stage, with one feed point every 50 um
+a rail, read 1.7% on VDD and 2.7% on VSS.
 
 Spare cells
 ~~~~~~~~~~~
 
 Every 25 um tile holds a spare group of about twelve mixed gates (NAND, NOR,
 AOI, OAI, AO, OA, majority, multiplexer and inverter) and two scan flops. On
-188 x 125 um that is 8 x 5 = 40 groups, about 560 cells. The flops hang on the
+the core that is 8 x 5 = 40 groups, 560 cells. ASAP7 has no multiplexer
+cell, so an AO22 with the group's inverter serves as one. The flops hang on the
 nearest free-running leaf of ``clk_core``, and in tiles with ring logic on
 ``clk_ring`` as well, and are stitched into the chains. Spare inputs are tied
 through wires on M2 or above, so a change never touches M1.
@@ -555,7 +571,9 @@ through wires on M2 or above, so a change never touches M1.
 Scan chains
 ~~~~~~~~~~~
 
-The core domain has about 7,600 flops (2,048 entry bits, 1,700 allocator,
-900 dispatch bundle, 2,000 retire, 550 flush, 290 PC read, 130 completion
-capture) and the ring domain about 250. The 16 core chains are balanced at
-about 475 flops each, and the ring chain holds the rest.
+The plan counted about 7,600 core flops and 250 ring flops. Synthesis gives
+8,632 flops in all. The four reset synchronizer flops and the four first
+stages of the crossing synchronizers stay plain and off the chains. With the
+80 spare flops, the 16 core chains hold 531 or 532 flops each and the ring
+chain 207. ASAP7's scan flop has only an inverted output, so every flop
+inverts the shifted data once.

@@ -12,3 +12,6 @@ read_def $::env(DEF_FILE)
 # PLACED CELLS AND MACROS
 # Rails and straps would cover the cells, so no layer is drawn.
 save_image -width 1600 -display_option {Layers/* false} $::env(IMAGE_FILE)
+
+# SMALL COPY FOR THE RUN RECORDS
+save_image -width 800 -display_option {Layers/* false} [file rootname $::env(IMAGE_FILE)]_small.png
