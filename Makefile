@@ -24,6 +24,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 include tools/equiv.mk
+-include tools/sim.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -48,7 +49,8 @@ signoff-early: $(BUILD)/place/rob.def
 	signoff run signoff/rob.toml --early $(BUILD)/place/rob.def --out $(SIGNOFF_OUT)/early
 
 # The test command of the README, run by CI on every landing.
-ci: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest signoff-early
+ci: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest \
+	scan-shift scan-shift-selftest xcheck xcheck-selftest signoff-early
 	$(MAKE) equiv NETLIST=$(BUILD)/place/rob.v
 
 .PHONY: check-slack check-slack-selftest signoff-function signoff-early ci
