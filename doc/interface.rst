@@ -248,7 +248,9 @@ in the cycle that ends at that edge is taken. The ring domain does the same on
 reset alone        what the ports do
 =================  ========================================================
 ``rst_core_n``     ``disp_ready``, ``ret_valid``, ``ret_exc_valid``,
-                   ``rcv_valid``, ``flush_valid`` and ``pc_rvalid`` are 0.
+                   ``rcv_valid``, ``rcv_last``, ``flush_valid`` and
+                   ``pc_rvalid`` are 0, and ``disp_tag`` is known whenever a
+                   ``disp_ready`` bit is high.
                    Completions, reports, PC reads and dispatches are ignored.
                    Every chunk returns to the pool and every thread is empty.
                    The ring answers from its own registers, and writes to them
