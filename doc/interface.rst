@@ -168,7 +168,11 @@ order backwards. A beat's lane valids are exactly the entries that the
 thread's flushes squashed while they held an instruction, and that no earlier
 beat sent. Every squashed instruction is sent exactly once. A beat may have no
 lane valid (the flush point was the last entry of its chunk). One walk runs at
-a time. Walks of different threads follow each other in an order that is free.
+a time. Walks of different threads start in round-robin order: after a walk
+of thread t, the next walk goes to the first thread with a walk queued among
+t+1, t+2, t+3 and t (modulo 4), and after a core reset the order starts at
+thread 0. A queued walk therefore waits for at most one walk of each other
+thread.
 
 PC read (south)
 ~~~~~~~~~~~~~~~
@@ -325,8 +329,10 @@ first cycle after either reset                    as in operation (see Resets)
 two threads want the retire slots                 at most two threads a cycle,
                                                   round robin; the order
                                                   between threads is free
-two threads' walks pending                        one at a time; the order is
-                                                  free
+two threads' walks pending                        one at a time, round robin;
+                                                  a queued walk waits for at
+                                                  most one walk of each other
+                                                  thread
 ================================================  ==============================
 
 Rules for the neighbours

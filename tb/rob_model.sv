@@ -63,7 +63,7 @@ package rob_model_pkg;
     bit mark_pending;                // the walk still owes this chunk a beat
     int mark_first;
     int mark_last;
-    int last_squash;
+    int drain_end;                   // cycle in which its thread's drain timer reads 0, -1 if never squashed
     int release_cycle;
 
     function new(int serial, int chunk, int thread, int order, int count, int cycle);
@@ -87,7 +87,7 @@ package rob_model_pkg;
       mark_pending = 0;
       mark_first = -1;
       mark_last = -1;
-      last_squash = -1;
+      drain_end = -1;
       release_cycle = -1;
     endfunction
 
@@ -174,6 +174,8 @@ package rob_model_pkg;
     // recovery walk
     int walk_thread;
     int walk_prev_order;
+    int walk_queued_cycle [THREADS];     // queued and not yet started, else -1
+    int walk_last_started;
 
     // PC reads by cycle
     bit pc_read_at [8][2];
@@ -253,6 +255,9 @@ package rob_model_pkg;
       tag_prev = 0;
       walk_thread = -1;
       walk_prev_order = 0;
+      walk_last_started = THREADS - 1;
+      for (int t = 0; t < THREADS; t++)
+        walk_queued_cycle[t] = -1;
       offsets_seen = '0;
       crossing_seen = 0;
       dual_group_seen = 0;
@@ -331,6 +336,9 @@ package rob_model_pkg;
       end
       ready_prev = '0;
       walk_thread = -1;
+      walk_last_started = THREADS - 1;
+      for (int t = 0; t < THREADS; t++)
+        walk_queued_cycle[t] = -1;
       in_reset = 1;
     endfunction
 
@@ -650,14 +658,18 @@ package rob_model_pkg;
     function void apply_squash(int t, chunk_record rec, int lane, bit incl);
       int index;
       int first;
-      bit any_live;
 
       broadcast_cycle[t] = cycle;
+      if (walk_queued_cycle[t] < 0 && walk_thread != t)
+        walk_queued_cycle[t] = cycle;
 
       // The drain timer is the thread's, so a squash also holds the thread's chunks that wait on it.
       for (int c = 0; c < CHUNKS; c++)
         if (owner[c] == null && drain_thread[c] == t && free_since[c] < cycle + DRAIN)
           free_since[c] = cycle + DRAIN;
+      foreach (threads[t][i])
+        if (threads[t][i].drain_end >= cycle)
+          threads[t][i].drain_end = cycle + DRAIN;
 
       if (ready_at[(cycle + 7) % 8][t])
         log.fail($sformatf("disp_ready of thread %0d was high in the cycle before its broadcast", t));
@@ -684,23 +696,20 @@ package rob_model_pkg;
           end
         end
         younger.listed = 0;
-        younger.last_squash = cycle;
+        younger.drain_end = cycle + DRAIN;
         mark(younger);
       end
 
       // lanes after the flush point
       first = incl ? lane : lane + 1;
-      any_live = 0;
       for (int l = first; l < LANES; l++) begin
         if (rec.state[l] == LANE_LIVE) begin
           rec.state[l] = LANE_SQUASHED;
           rec.squash_cycle[l] = cycle;
           squashed_total++;
-          any_live = 1;
         end
       end
-      if (any_live)
-        rec.last_squash = cycle;
+      rec.drain_end = cycle + DRAIN;
       mark(rec);
     endfunction
 
@@ -739,6 +748,29 @@ package rob_model_pkg;
       t = thread;
       if (walk_thread >= 0 && walk_thread != t)
         log.fail($sformatf("recovery beat of thread %0d inside the walk of thread %0d", t, walk_thread));
+
+      // round-robin start of walks
+      // A walk is chosen three cycles before its first beat. A thread whose
+      // squash falls on that edge may or may not have been seen, so the order
+      // is not judged then.
+      if (walk_thread < 0) begin
+        bit unsure;
+        int due;
+        unsure = 0;
+        due = -1;
+        for (int step = 1; step <= THREADS; step++) begin
+          int v;
+          v = (walk_last_started + step) % THREADS;
+          if (v != t && walk_queued_cycle[v] >= 0 && walk_queued_cycle[v] == cycle - 3)
+            unsure = 1;
+          if (due < 0 && (v == t || (walk_queued_cycle[v] >= 0 && walk_queued_cycle[v] < cycle - 3)))
+            due = v;
+        end
+        if (!unsure && due != t)
+          log.fail($sformatf("the walk of thread %0d starts while thread %0d is due in round-robin order", t, due));
+        walk_queued_cycle[t] = -1;
+        walk_last_started = t;
+      end
 
       rec = owner[chunk];
       if (!holds(rec, t)) begin
@@ -839,12 +871,12 @@ package rob_model_pkg;
           rec = threads[t][i];
           live = rec.has_live();
           if ((!older_live || !rec.listed) && !live && !rec.has_squashed() && !rec.mark_pending
-              && (rec.last_squash < 0 || cycle >= rec.last_squash + DRAIN + 1)
+              && (rec.drain_end < 0 || cycle >= rec.drain_end + 1)
               && cycle >= rec.transfer_cycle + 5) begin
             rec.release_cycle = cycle;
             owner[rec.chunk] = null;
             free_since[rec.chunk] = cycle;
-            drain_thread[rec.chunk] = (rec.last_squash >= 0) ? t : -1;
+            drain_thread[rec.chunk] = (rec.drain_end >= 0) ? t : -1;
             recent.push_back(rec);
             threads[t].delete(i);
             i--;

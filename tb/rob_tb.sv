@@ -237,9 +237,11 @@ module rob_tb;
   completion_item items [$];
   completion_item item_of [int];
   completion_request completion_queue [$];
+  int completion_load [int];         // directed completions by cycle
   report_request report_queue [$];
   dispatch_request dispatch_queue [$];
   chunk_record directed_records [$];
+  chunk_record thread_chunks [THREADS][$];
   ring_packet ring_queue [$];
 
   bit [8:0] counts_seen = '0;
@@ -250,6 +252,11 @@ module rob_tb;
   real last_ring_write_ns = 0.0;
   logic [31:0] answer_data [16];
   int answer_count [16];
+
+  // sweep coverage, lanes by thread and chunk
+  bit [7:0] exception_lanes [THREADS][CHUNKS];
+  bit [7:0] report_lanes [THREADS][CHUNKS];
+  bit [7:0] last_lanes [THREADS][CHUNKS];
 
   int disp_window_start = -1;
   int disp_window_end = -1;
@@ -343,18 +350,27 @@ module rob_tb;
     $display("%s", line);
   endfunction
 
+  // Fields of idle ports carry random values, which the design must ignore.
   function automatic void drive_idle();
     disp_valid = 1'b0;
+    disp_thread = rand_range(0, 3);
+    disp_count = rand_range(0, 15);
     cmpl_valid = '0;
-    cmpl_exc = '0;
+    for (int p = 0; p < 12; p++)
+      cmpl_tag[9*p +: 9] = rand_range(0, 511);
+    cmpl_exc = rand_range(0, 4095);
     mp_valid = '0;
+    mp_thread = rand_range(0, 15);
+    mp_tag = {rand_range(0, 511), rand_range(0, 511)};
     pc_valid = '0;
+    pc_chunk = rand_range(0, 4095);
   endfunction
 
   function automatic void engine_clear();
     items.delete();
     item_of.delete();
     completion_queue.delete();
+    completion_load.delete();
     report_queue.delete();
   endfunction
 
@@ -842,6 +858,8 @@ module rob_tb;
       p = random_packet();
       have = 1;
     end
+    if (!have)
+      p = {chance(50), 6'(rand_range(0, 63)), 4'(rand_range(0, 15)), next_random()};
     ring_in_valid = have;
     ring_in_write = p.write;
     ring_in_node = p.node;
@@ -921,7 +939,20 @@ module rob_tb;
     c.tag = rec.chunk * 8 + lane;
     c.exc = exc;
     completion_queue.push_back(c);
+    if (completion_load.exists(cycle))
+      completion_load[cycle]++;
+    else
+      completion_load[cycle] = 1;
   endtask
+
+  // A random cycle from earliest on that still has a completion port free.
+  function automatic int completion_cycle(int earliest, int spread);
+    int c;
+    c = earliest + rand_range(0, spread);
+    while (completion_load.exists(c) && completion_load[c] >= 12)
+      c++;
+    return c;
+  endfunction
 
   task automatic release_lane(chunk_record rec, int lane, int cycle, bit exc);
     int key;
@@ -932,9 +963,10 @@ module rob_tb;
     end
   endtask
 
+  // Lanes complete in random order over four cycles.
   task automatic release_record(chunk_record rec, int cycle);
     for (int l = 0; l < rec.count; l++)
-      release_lane(rec, l, cycle, 0);
+      release_lane(rec, l, cycle + rand_range(0, 3), 0);
   endtask
 
   task automatic release_thread(int t);
@@ -980,6 +1012,71 @@ module rob_tb;
     end
     cycles(4);
   endtask
+
+  task automatic wait_released(chunk_record records [$], int limit);
+    int deadline;
+    deadline = core_cycle + limit;
+    foreach (records[i]) begin
+      while (records[i].release_cycle < 0) begin
+        tick();
+        if (core_cycle > deadline) begin
+          log.fail($sformatf("thread %0d chunk %0d did not return to the pool within %0d cycles", records[i].thread, records[i].chunk, limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Every chunk back in the pool, so that dispatch hands them out in order from chunk 0.
+  task automatic wait_pool_free(int limit);
+    int deadline;
+    bit busy;
+    deadline = core_cycle + limit;
+    do begin
+      busy = 0;
+      for (int c = 0; c < CHUNKS; c++)
+        if (model.owner[c] != null)
+          busy = 1;
+      tick();
+      if (core_cycle > deadline) begin
+        log.fail($sformatf("the pool was not free within %0d cycles", limit));
+        return;
+      end
+    end while (busy);
+
+    // An offer not taken alternates between the two lowest chunks.
+    while (disp_tag !== 6'd0 || disp_ready !== 4'hF) begin
+      tick();
+      if (core_cycle > deadline + 10) begin
+        log.fail("chunk 0 was not offered to every thread");
+        return;
+      end
+    end
+  endtask
+
+  // The last n directed chunks, split by thread in program order.
+  function automatic void split_recent(int n);
+    for (int t = 0; t < THREADS; t++)
+      thread_chunks[t].delete();
+    for (int i = n - 1; i >= 0; i--) begin
+      chunk_record rec;
+      rec = recent_record(i);
+      thread_chunks[rec.thread].push_back(rec);
+    end
+  endfunction
+
+  function automatic bit lanes_complete(bit [7:0] lanes [THREADS][CHUNKS], bit [3:0] threads, output int thread, output int chunk);
+    thread = 0;
+    chunk = 0;
+    for (int t = 0; t < THREADS; t++)
+      for (int c = 0; c < CHUNKS; c++)
+        if (threads[t] && lanes[t][c] != 8'hFF) begin
+          thread = t;
+          chunk = c;
+          return 0;
+        end
+    return 1;
+  endfunction
 
   task automatic quiesce();
     traffic_on = 0;
@@ -1203,7 +1300,38 @@ module rob_tb;
 
   // TEST: MISPREDICT
 
+  // The 64 chunks go to the four threads in turn. Each thread then reports its chunks from the youngest down,
+  // one every other cycle, so every report is older than the flush before it and is broadcast.
+  task automatic report_pass(int rotation, int shift);
+    int r;
+    wait_pool_free(100);
+    for (int i = 0; i < CHUNKS; i++)
+      dispatch_chunks((i + rotation) % THREADS, 1, 8, 1);
+    wait_dispatched();
+    split_recent(CHUNKS);
+    cycles(4);
+    r = core_cycle + 1;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int i = thread_chunks[t].size() - 1; i >= 0; i--) begin
+        chunk_record rec;
+        int lane;
+        int slot;
+        rec = thread_chunks[t][i];
+        lane = (rec.chunk / THREADS + shift) % LANES;
+        slot = thread_chunks[t].size() - 1 - i;
+        mispredict(r + 2 * slot + t / 2, t % 2, rec, lane, rand_range(0, 2));
+        report_lanes[t][rec.chunk][lane] = 1'b1;
+      end
+    end
+    wait_cycle(r + 2 * CHUNKS / THREADS + 8);
+    for (int t = 0; t < THREADS; t++)
+      release_thread(t);
+    wait_idle(1500);
+  endtask
+
   task automatic test_mispredict();
+    int thread;
+    int chunk;
     chunk_record a;
     chunk_record b;
     chunk_record c;
@@ -1388,6 +1516,13 @@ module rob_tb;
     release_thread(2);
     wait_idle(600);
 
+    // a flush on every lane of every chunk
+    for (int rotation = 0; rotation < THREADS; rotation++)
+      for (int shift = 0; shift < LANES; shift++)
+        report_pass(rotation, shift);
+    if (!lanes_complete(report_lanes, 4'hF, thread, chunk))
+      log.fail($sformatf("report sweep left thread %0d chunk %0d lanes %b", thread, chunk, report_lanes[thread][chunk]));
+
     // random reports among live traffic
     traffic_on = 1;
     thread_mask = 4'hF;
@@ -1399,6 +1534,33 @@ module rob_tb;
   endtask
 
   // TEST: RECOVERY
+
+  // Thread 0 holds an empty chunk behind a flush point of one instruction, thread 1 the rest of the window.
+  // Thread 1 then reports every other cycle down its list, which keeps the walker busy and restarts its drain,
+  // while thread 0 flushes behind it. Nothing may return to the pool before the walks read it, so disp_ready
+  // stays low throughout for the idle threads 2 and 3.
+  task automatic empty_chunk_case(bit empties_first);
+    int r;
+    wait_pool_free(100);
+    if (!empties_first)
+      dispatch_chunks(1, 24, 8, 1);
+    dispatch_chunks(0, 1, 1, 1);
+    dispatch_chunks(0, 39, 0, 1);
+    if (empties_first)
+      dispatch_chunks(1, 24, 8, 1);
+    wait_dispatched();
+    split_recent(CHUNKS);
+    cycles(4);
+    r = core_cycle + 1;
+    for (int j = 0; j < 12; j++)
+      mispredict(r + 2 * j, 0, thread_chunks[1][22 - 2 * j], 3, 0);
+    mispredict(r + 1, 1, thread_chunks[0][0], 0, 0);
+    wait_cycle(r + 24);
+    check(model.chunks_held(0) + model.chunks_held(1) == CHUNKS, "the window did not stay full up to the end of the reports");
+    release_thread(0);
+    release_thread(1);
+    wait_idle(600);
+  endtask
 
   task automatic test_recovery();
     chunk_record head;
@@ -1509,6 +1671,36 @@ module rob_tb;
     release_thread(3);
     wait_idle(400);
 
+    // empty chunks in long flushes with the pool full
+    empty_chunk_case(1);
+    empty_chunk_case(0);
+
+    // walk order
+    // Two threads queue walks in one cycle, and both are flushed again a few
+    // cycles later. Over the sweep, one of the second flushes lands in the idle
+    // cycle after the first walk, when the thread walked first must not win again.
+    for (int offset = 1; offset <= 14; offset++) begin
+      chunk_record first [2];
+      chunk_record second [2];
+      dispatch_chunks(0, 4, 8, 1);
+      dispatch_chunks(1, 4, 8, 1);
+      wait_dispatched();
+      cycles(4);
+      for (int t = 0; t < 2; t++) begin
+        first[t] = recent_record(6 - 4 * t);
+        second[t] = recent_record(7 - 4 * t);
+      end
+      r = core_cycle + 1;
+      for (int t = 0; t < 2; t++) begin
+        mispredict(r, t, first[t], 4, 0);
+        mispredict(r + offset, t, second[t], 2, 0);
+      end
+      cycles(offset + 30);
+      release_thread(0);
+      release_thread(1);
+      wait_idle(400);
+    end
+
     // random flushes under load
     traffic_on = 1;
     thread_mask = 4'hF;
@@ -1522,6 +1714,96 @@ module rob_tb;
   endtask
 
   // TEST: EXCEPTION
+
+  // Lanes below the exception complete first, in random order. Lanes above it may complete too, and go with the squash.
+  task automatic raise_exception(chunk_record rec, int lane, int start);
+    for (int l = 0; l < LANES; l++) begin
+      if (l < lane)
+        complete_at(completion_cycle(start, 3), rec, l, 0);
+      else if (l == lane)
+        complete_at(completion_cycle(start, 3), rec, l, 1);
+      else if (chance(40))
+        complete_at(completion_cycle(start, 3), rec, l, chance(25));
+      else
+        cancel_item(rec, l);
+    end
+    exception_lanes[rec.thread][rec.chunk][lane] = 1'b1;
+  endtask
+
+  function automatic int open_lane(bit [7:0] lanes);
+    int first;
+    first = rand_range(0, LANES - 1);
+    for (int n = 0; n < LANES; n++)
+      if (!lanes[(first + n) % LANES])
+        return (first + n) % LANES;
+    return first;
+  endfunction
+
+  // The filler thread holds every chunk below the base, so the testers share the lowest free chunks, one each.
+  // Each tester raises an exception on a lane of its chunk that it has not covered yet.
+  task automatic exception_sweep(int filler, bit [3:0] testers);
+    int order [$];
+    int base;
+    int rotation;
+    int thread;
+    int chunk;
+    for (int t = 0; t < THREADS; t++)
+      if (testers[t])
+        order.push_back(t);
+    base = 0;
+    rotation = 0;
+    forever begin
+      int rounds;
+      rounds = 0;
+      while (1) begin
+        chunk_record batch [$];
+        int earlier;
+        int start;
+        bit uncovered;
+        uncovered = 0;
+        foreach (order[i])
+          for (int c = base; c < base + order.size(); c++)
+            if (exception_lanes[order[i]][c] != 8'hFF)
+              uncovered = 1;
+        if (!uncovered)
+          break;
+        rounds++;
+        if (rounds > 16 * LANES) begin
+          log.fail($sformatf("exception sweep stuck at chunk %0d", base));
+          break;
+        end
+
+        foreach (order[i])
+          dispatch_chunks(order[(i + rotation) % order.size()], 1, 8, 1);
+        rotation++;
+        wait_dispatched();
+        for (int i = order.size() - 1; i >= 0; i--)
+          batch.push_back(recent_record(i));
+        earlier = model.exceptions;
+        start = core_cycle + 1;
+        foreach (batch[i])
+          raise_exception(batch[i], open_lane(exception_lanes[batch[i].thread][batch[i].chunk]), start);
+        wait_released(batch, 300);
+        check(model.exceptions == earlier + batch.size(), $sformatf("%0d exceptions for %0d chunks at base %0d", model.exceptions - earlier, batch.size(), base));
+        cycles(2);
+      end
+      if (base + order.size() >= CHUNKS)
+        break;
+
+      // the filler takes the chunks just covered
+      begin
+        int next;
+        next = (base + 2 * order.size() <= CHUNKS) ? base + order.size() : CHUNKS - order.size();
+        dispatch_chunks(filler, next - base, 8, 1);
+        wait_dispatched();
+        base = next;
+      end
+    end
+    release_thread(filler);
+    wait_idle(800);
+    if (!lanes_complete(exception_lanes, testers, thread, chunk))
+      log.fail($sformatf("exception sweep left thread %0d chunk %0d lanes %b", thread, chunk, exception_lanes[thread][chunk]));
+  endtask
 
   task automatic test_exception();
     chunk_record a;
@@ -1616,6 +1898,10 @@ module rob_tb;
       wait_idle(300);
     end
 
+    // every lane of every chunk for every thread
+    exception_sweep(3, 4'b0111);
+    exception_sweep(0, 4'b1110);
+
     // random exceptions under load
     traffic_on = 1;
     thread_mask = 4'hF;
@@ -1678,16 +1964,25 @@ module rob_tb;
     release_thread(0);
     wait_idle(400);
 
-    // quota above the window
+    // one thread holds the whole window
+    // Thread 1 runs under a quota above the window. The debug registers are read once the snapshots have caught up.
     ring_write(2, 100);
     ring_settle();
-    hold_mask[1] = 1'b1;
-    stream_thread = 1;
-    wait_unready(1, 30, 400);
-    stream_thread = -1;
-    check(model.chunks_held(1) == CHUNKS, $sformatf("thread 1 holds %0d chunks under a quota of 100", model.chunks_held(1)));
-    release_thread(1);
-    wait_idle(400);
+    for (int t = 0; t < THREADS; t++) begin
+      logic [31:0] value;
+      hold_mask[t] = 1'b1;
+      stream_thread = t;
+      wait_unready(t, 30, 400);
+      stream_thread = -1;
+      check(model.chunks_held(t) == CHUNKS, $sformatf("thread %0d holds %0d chunks under a quota of %0d", t, model.chunks_held(t), (t == 1) ? 100 : 64));
+      repeat (16) @(posedge clk_ring);
+      ring_read(9 + t, value);
+      check(value[6:0] == CHUNKS && value[24], $sformatf("THREAD%0d reads %h while the thread holds every chunk", t, value));
+      ring_read(8, value);
+      check(value[6:0] == 0, $sformatf("FREE reads %0d while thread %0d holds every chunk", value[6:0], t));
+      release_thread(t);
+      wait_idle(400);
+    end
 
     // quota below the chunks held
     hold_mask[1] = 1'b1;
@@ -2014,12 +2309,74 @@ module rob_tb;
     wait_idle(200);
   endtask
 
+  // The 64 chunks go to the four threads in turn. Each chunk completes all lanes but one at random, and the
+  // last lane only once the retire bus shows that the head waits on it, so every lane waits once at every head.
+  task automatic last_lane_pass(int rotation, int shift);
+    int start;
+    int next [THREADS];
+    int deadline;
+    bit more;
+    wait_pool_free(100);
+    for (int i = 0; i < CHUNKS; i++)
+      dispatch_chunks((i + rotation) % THREADS, 1, 8, 1);
+    wait_dispatched();
+    split_recent(CHUNKS);
+    start = core_cycle + 1;
+    for (int t = 0; t < THREADS; t++) begin
+      next[t] = 0;
+      foreach (thread_chunks[t][i]) begin
+        chunk_record rec;
+        rec = thread_chunks[t][i];
+        for (int l = 0; l < LANES; l++)
+          if (l != (rec.chunk / THREADS + shift) % LANES)
+            complete_at(completion_cycle(start, 44), rec, l, 0);
+      end
+    end
+
+    deadline = core_cycle + 600;
+    do begin
+      more = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        chunk_record head;
+        int lane;
+        chunk_record rec;
+        int last;
+        if (next[t] >= thread_chunks[t].size())
+          continue;
+        more = 1;
+        rec = thread_chunks[t][next[t]];
+        last = (rec.chunk / THREADS + shift) % LANES;
+        model.oldest_live(t, head, lane);
+        if (head == rec && lane == last) begin
+          complete_at(completion_cycle(core_cycle + 1, 0), rec, last, 0);
+          last_lanes[t][rec.chunk][last] = 1'b1;
+          next[t]++;
+        end
+      end
+      tick();
+      if (core_cycle > deadline) begin
+        log.fail($sformatf("last-lane pass %0d.%0d did not finish", rotation, shift));
+        more = 0;
+      end
+    end while (more);
+    wait_idle(600);
+  endtask
+
   task automatic test_crossing();
+    int thread;
+    int chunk;
     power_up();
     for (int t = 0; t < THREADS; t++)
       for (int chunks = 1; chunks <= 3; chunks++)
         for (int offset = 0; offset <= 2; offset++)
           crossing_case(t, chunks, offset);
+
+    // every lane last in its chunk
+    for (int rotation = 0; rotation < THREADS; rotation++)
+      for (int shift = 0; shift < LANES; shift++)
+        last_lane_pass(rotation, shift);
+    if (!lanes_complete(last_lanes, 4'hF, thread, chunk))
+      log.fail($sformatf("last-lane sweep left thread %0d chunk %0d lanes %b", thread, chunk, last_lanes[thread][chunk]));
 
     // crossings among other traffic
     traffic_on = 1;
@@ -2108,6 +2465,13 @@ module rob_tb;
       answer_data[a] = '0;
       answer_count[a] = 0;
     end
+    for (int t = 0; t < THREADS; t++) begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        exception_lanes[t][c] = '0;
+        report_lanes[t][c] = '0;
+        last_lanes[t][c] = '0;
+      end
+    end
     log = new(20);
     model = new(log, core_period);
     ring = new(log, model, ring_period, core_period);
@@ -2120,7 +2484,7 @@ module rob_tb;
         test_workload();
       end
       "mispredict": begin
-        watchdog_cycles = 8000;
+        watchdog_cycles = 20000;
         test_mispredict();
       end
       "recovery": begin
@@ -2128,7 +2492,7 @@ module rob_tb;
         test_recovery();
       end
       "exception": begin
-        watchdog_cycles = 8000;
+        watchdog_cycles = 60000;
         test_exception();
       end
       "pool": begin
@@ -2152,7 +2516,7 @@ module rob_tb;
         test_ring_reset();
       end
       "crossing": begin
-        watchdog_cycles = 8000;
+        watchdog_cycles = 16000;
         test_crossing();
       end
       "random": begin
