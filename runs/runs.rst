@@ -11,6 +11,7 @@ run                                    commit      stage      WNS    TNS       h
 ``001_synthesis_count.rst``            ``89d4bde`` synthesis  +0     0         --      --        --     51,862 cells, 7,216 um2 cells
 ``002_first_placement.rst`` (interim)  --          placement  +11.9  0         --      --        --     --
 ``002_first_placement.rst``            ``399d38e`` placement  +28.9  0         +11.4   --        --     core 186.62 x 124.47 um, 62.0%
+``003_mutants.rst``                    ``05b9757`` bench      --     --        --      --        --     26 of 30 and 16 of 20 mutants
 =====================================  ==========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. The synthesis figure is synthesis's own estimate of
