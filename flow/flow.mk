@@ -3,16 +3,23 @@ DESIGN ?= rob
 BUILD_DIR ?= build/$(DESIGN)
 LAYOUT_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
 PLACE_DIR = $(BUILD_DIR)/place
+CTS_DIR = $(BUILD_DIR)/cts
+ROUTE_DIR = $(BUILD_DIR)/route
+FINAL_DIR = $(BUILD_DIR)/final
 PICTURE_DIR = $(BUILD_DIR)/picture
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-export PLATFORM_DIR
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+export PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
 STAGE_TIMER = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(@D)/runtime.txt
 
@@ -22,12 +29,23 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FUNC_SDC) tools/pnr.mk \
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(FUNC_SDC) tools/pnr.mk \
 	flow/settings.tcl flow/technology.tcl flow/place.tcl flow/pins.tcl \
 	flow/spare_cells.tcl flow/scan_stitch.tcl
+TIMING_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl tools/pnr.mk \
+	flow/settings.tcl flow/corners.tcl flow/reports.tcl
+CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/cts.tcl
+ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route.tcl
+FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/finish.tcl
+GDS_INPUTS = $(FINAL_DIR)/final.def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_FILES)
 PICTURE_INPUTS = $(PLACE_DIR)/$(DESIGN).def flow/settings.tcl flow/picture.tcl
 
-.PHONY: floorplan place picture check-layout check-layout-selftest
+.PHONY: floorplan place cts route final gds picture check-layout check-layout-selftest
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
 place: $(PLACE_DIR)/$(DESIGN).def
+cts: $(CTS_DIR)/$(DESIGN).def
+route: $(ROUTE_DIR)/$(DESIGN).def
+final: $(FINAL_DIR)/final.def
+gds: $(FINAL_DIR)/final.gds
 picture: $(PICTURE_DIR)/$(DESIGN).png
 
 # INPUT DIGESTS
@@ -36,6 +54,18 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call update_digest,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call update_digest,$(CTS_INPUTS),$(PNR_VERSION))
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call update_digest,$(ROUTE_INPUTS),$(PNR_VERSION))
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call update_digest,$(FINAL_INPUTS),$(PNR_VERSION))
+
+$(FINAL_DIR)/gds_inputs.sha256: $(GDS_INPUTS) FORCE
+	$(call update_digest,$(GDS_INPUTS),$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
 
 $(PICTURE_DIR)/inputs.sha256: $(PICTURE_INPUTS) FORCE
 	$(call update_digest,$(PICTURE_INPUTS),openroad -version)
@@ -54,6 +84,34 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 	@cat $(@D)/reports/setup.rpt
 
 $(PLACE_DIR)/$(DESIGN).v: $(PLACE_DIR)/$(DESIGN).def ;
+
+$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(@D) INPUT_DB=$(PLACE_DIR)/$(DESIGN).odb \
+	$(STAGE_TIMER) $(call pnr_run,flow/cts.tcl,$(@D)/cts.log)
+	@cat $(@D)/reports/timing.rpt $(@D)/reports/cts.rpt
+
+$(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(@D) INPUT_DB=$(CTS_DIR)/$(DESIGN).odb \
+	$(STAGE_TIMER) $(call pnr_run,flow/route.tcl,$(@D)/route.log)
+	@cat $(@D)/reports/timing.rpt $(@D)/reports/route.rpt
+
+$(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb \
+	$(STAGE_TIMER) $(call pnr_run,flow/finish.tcl,$(@D)/finish.log)
+	@cat $(@D)/reports/timing.rpt
+
+$(FINAL_DIR)/final.v: $(FINAL_DIR)/final.def ;
+
+# The register-file macro has no layout and stays a black box.
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds_inputs.sha256
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --gds ,$(GDS_FILES)) \
+	  --black-box 'fakeregfile_.*' --output $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
 $(PICTURE_DIR)/$(DESIGN).png: $(PICTURE_DIR)/inputs.sha256
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ \

@@ -36,6 +36,35 @@ set spare_suffix _ASAP7_75t_R
 set core_chains 16
 set ring_chain 16
 
+# PORT BUFFERS
+set port_buffer BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set macro_branch_buffer BUFx16f_ASAP7_75t_L
+set macro_lead_fast 60
+set band_lead_tolerance 15
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+set slew_margin 20
+set capacitance_margin 10
+
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+# M4 and M6 keep no reserve: they hold no cell pins, and the horizontal
+# demand across the logic between the macro bands needs their full
+# capacity. M2 keeps its reserve for the ways into the pins.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0 M5 0.25 M6 0 M7 0.25}
+set south_macro_m6_adjustment 0.3
+set congestion_iterations 100
+set global_route_slack_limit 10
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
