@@ -23,8 +23,8 @@ R2    a branch completes and reports in one      high      the report's capture 
       the broadcast                                        completion never comes before the       cycle and one later, with
                                                            report                                  younger entries done)
 R3    28 squashed chunks return after the        high      squashed chunks return at the later of  ``test=recovery`` (a flush
-      8-cycle drain, before the walk reads their           the drain's end and the walk's read of  of 20 chunks while another
-      rows and links                                       their rows and links                    thread dispatches; back to
+      8-cycle drain, before the walk reads                 the drain's end and the walk's read of  of 20 chunks while another
+      their rows and links                                 their rows and links                    thread dispatches; back to
                                                                                                    back flushes of two threads)
 R4    the head crosses into the tail chunk in    high      the allocator's link write is           ``test=crossing`` (threads
       the cycle that a new chunk is linked                 forwarded into the head loop            of two and three chunks)

@@ -73,13 +73,13 @@ recovery walk, or until stage 1 or 2 drops the report.
 Completion (south)
 ~~~~~~~~~~~~~~~~~~
 
-=============  ====  =====  ====================================================
-port           dir   width  meaning
-=============  ====  =====  ====================================================
-``cmpl_valid`` in    12     one bit a port
-``cmpl_tag``   in    108    9 bits a port
-``cmpl_exc``   in    12     the entry completed with an exception
-=============  ====  =====  ====================================================
+==============  ====  =====  ====================================================
+port            dir   width  meaning
+==============  ====  =====  ====================================================
+``cmpl_valid``  in    12     one bit a port
+``cmpl_tag``    in    108    9 bits a port
+``cmpl_exc``    in    12     the entry completed with an exception
+==============  ====  =====  ====================================================
 
 A completion in cycle n marks its entry done at edge n+2, and its exception
 bit too when ``cmpl_exc`` is high.
@@ -102,13 +102,13 @@ and that no older flush of its thread beats, is broadcast in cycle r+3.
 Flush (south)
 ~~~~~~~~~~~~~
 
-==============  ====  =====  ===================================================
-port            dir   width  meaning
-==============  ====  =====  ===================================================
-``flush_valid`` out   4      one slot a thread; high for one cycle a broadcast
-``flush_tag``   out   36     9 bits a slot: the flush point
-``flush_incl``  out   4      the flush point itself is squashed (exceptions)
-==============  ====  =====  ===================================================
+===============  ====  =====  ===================================================
+port             dir   width  meaning
+===============  ====  =====  ===================================================
+``flush_valid``  out   4      one slot a thread; high for one cycle a broadcast
+``flush_tag``    out   36     9 bits a slot: the flush point
+``flush_incl``   out   4      the flush point itself is squashed (exceptions)
+===============  ====  =====  ===================================================
 
 After a broadcast, every entry of the thread younger than the flush point (and
 the point itself when inclusive) is squashed: it will not retire, and its

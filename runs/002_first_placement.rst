@@ -22,7 +22,7 @@ die                            195.26 x 133.11 um (25,992 um2)
 starting utilization           62.0%
 after placement                66% (cells, taps, ties, spares, repair buffers and macros)
 placed cells                   62,283
-pins north / south / east / west  2,335 / 472 / 90 / 37
+pins N / S / E / W             2,335 / 472 / 90 / 37
 spare groups                   40 (12 gates and 2 scan flops each)
 scan chains                    16 on ``clk_core`` of 531 or 532 flops, 1 on ``clk_ring`` of 207
 =============================  ==========================
