@@ -437,7 +437,9 @@ both (shift)   10 ns         scan shift, ``scan_en`` at 1
 The macros' clock pins sit on an early branch of the ``clk_core`` tree. The
 lead over the register tree is sized at the fast corner, where the tree is
 fastest, to cover the macros' 50 ps hold: at least 55 ps at FF, about 100 ps
-at SS. The write and read-address paths into the macros then keep about 650
+at SS (the first routed layout measured 56 to 69 ps at FF and 108 to 121 ps
+at SS). The lead must also stay well below about 180 ps at SS, since the
+registered read paths then run short. The write and read-address paths into the macros then keep about 650
 ps at SS (952 - 100 lead - 55 setup - 30 uncertainty - 115 launch and wire),
 and the registered read paths gain the same 100 ps: 952 - 30 - 240 + 100 =
 782 ps for the rotation and the output flops.

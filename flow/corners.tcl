@@ -31,6 +31,8 @@ define_scene func_typical -mode func -liberty $libraries(TT)
 set_mode func
 
 # WIRE MODEL
+# The platform prices clock wires at 51 ohm/um, where the M5 that the
+# trees run on has 19. It gives M8 and M9 no resistance at all.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -45,6 +45,17 @@ setup WNS, SS       +28.1 ps      +31.2 ps      +45.7 ps
 hold WNS, FF        +10.1 ps      +6.7 ps       +6.6 ps
 ==================  ============  ============  ==============
 
+ASAP7's technology LEF has no antenna rules and the kit has no diode cell,
+so the antenna check runs and reports, and nothing is repaired.
+
+The extracted macro lead over the register tree is 56.1 to 69.4 ps at FF and
+108 to 121 ps at SS. The FF side is a thin margin over the 55 ps that the
+macros' 50 ps hold asks for. The SS side must stay well below about 180 ps,
+since read data goes straight into flops, so a second delay stage on the
+macro branch is not an option. A partial sign-off run (``slack``,
+``electrical``) on the final DEF passed with setup +44.1 ps at SS and hold
++6.0 ps at FF; its ``clocks`` check was stopped after 30 minutes unfinished.
+
 Slack is the stage's own figure, with 5% derates on cells and wires and 10% on
 the macros, in the ``func`` mode. The ``shift`` mode has +389 ps of setup and
 +6.7 ps of hold at the same stage. Utilization after finishing is 69%

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/rob/synth/rob.v"
-def = "build/rob/place/rob.def"
+def = "build/rob/final/final.def"
+gds = "build/rob/final/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
