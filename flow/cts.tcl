@@ -1,10 +1,5 @@
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
-set_thread_count $thread_count
-
-set results $::env(STAGE_DIR)
-set reports $results/reports
-file mkdir $reports
+source $flow_dir/stage.tcl
 
 # DESIGN
 read_db $::env(INPUT_DB)

@@ -1,11 +1,6 @@
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
-set_thread_count $thread_count
-
+source $flow_dir/stage.tcl
 set platform $::env(PLATFORM_DIR)
-set results $::env(STAGE_DIR)
-set reports $results/reports
-file mkdir $reports
 
 # TECHNOLOGY AND NETLIST
 read_lef $platform/lef/asap7_tech_1x_201209.lef

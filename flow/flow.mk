@@ -23,22 +23,23 @@ export PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
 STAGE_TIMER = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(@D)/runtime.txt
 
-FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FUNC_SDC) tools/pnr.mk \
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FUNC_SDC) tools/pnr.mk flow/stage.tcl \
 	flow/settings.tcl flow/technology.tcl flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/pins.tcl flow/power_grid.tcl
-PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(FUNC_SDC) tools/pnr.mk \
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(FUNC_SDC) tools/pnr.mk flow/stage.tcl \
 	flow/settings.tcl flow/technology.tcl flow/place.tcl flow/pins.tcl \
 	flow/spare_cells.tcl flow/scan_stitch.tcl
-TIMING_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl tools/pnr.mk \
+TIMING_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl tools/pnr.mk flow/stage.tcl \
 	flow/settings.tcl flow/corners.tcl flow/reports.tcl
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/cts.tcl
 ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route.tcl
 FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/finish.tcl
 GDS_INPUTS = $(FINAL_DIR)/final.def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_FILES)
+	$(LEF_FILES) $(GDS_FILES)
 PICTURE_INPUTS = $(PLACE_DIR)/$(DESIGN).def flow/settings.tcl flow/picture.tcl
 
-.PHONY: floorplan place cts route final gds picture check-layout check-layout-selftest
+.PHONY: floorplan place cts route final gds picture check-layout check-layout-selftest \
+	check-stage check-stage-selftest check-final-slack
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
 place: $(PLACE_DIR)/$(DESIGN).def
@@ -109,7 +110,7 @@ $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.def ;
 $(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds_inputs.sha256
 	rm -f $@
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --gds ,$(GDS_FILES)) \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) \
 	  --black-box 'fakeregfile_.*' --output $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
@@ -134,3 +135,28 @@ check-layout-selftest:
 		grep -q "FAIL.*$$miss" $(BUILD_DIR)/check_layout_selftest.log || \
 		{ echo "check_layout.py missed the planted $$miss fault"; exit 1; }; done
 	@echo "check_layout.py rejects tests/cases/layout_bad.def as expected"
+
+# ROUTED STAGE CHECKS
+STAGE_LOGS = $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log $(CTS_DIR)/cts.log \
+	$(ROUTE_DIR)/route.log $(FINAL_DIR)/finish.log
+CHECK_STAGE = python3 scripts/check_stage.py --messages tools/stage_messages.txt
+
+check-stage: $(FINAL_DIR)/final.def
+	$(CHECK_STAGE) --checks $(FINAL_DIR)/reports/checks.rpt --route $(ROUTE_DIR)/reports/route.rpt \
+	  $(addprefix --log ,$(STAGE_LOGS))
+
+# The hand-made reports hold one fault of every kind, and each must fail.
+check-stage-selftest:
+	@mkdir -p $(BUILD_DIR)
+	@if $(CHECK_STAGE) --checks tests/cases/stage_bad/checks.rpt --route tests/cases/stage_bad/route.rpt \
+		--log tests/cases/stage_bad/stage.log --pending /dev/null > $(BUILD_DIR)/check_stage_selftest.log 2>&1; then \
+		echo "check_stage.py passed the bad reports"; exit 1; fi
+	@for miss in "timing setup func" "unrouted nets" "unconnected supply pins" "misplaced macros" \
+		flow_route_drc constraints; do \
+		grep -q "^FAIL $$miss:" $(BUILD_DIR)/check_stage_selftest.log || \
+		{ echo "check_stage.py missed the planted $$miss fault"; exit 1; }; done
+	@echo "check_stage.py rejects tests/cases/stage_bad as expected"
+
+check-final-slack: $(FINAL_DIR)/final.def
+	python3 scripts/check_slack.py --stage final --setup $(FINAL_DIR)/reports/setup.rpt \
+	  --hold $(FINAL_DIR)/reports/hold.rpt

@@ -10,7 +10,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
-    parser.add_argument("--lef", required=True, help="technology LEF, for the vias")
+    parser.add_argument("--lef", action="append", required=True,
+                        help="technology LEF first, then the cell and macro LEFs")
     parser.add_argument("--gds", action="append", required=True, help="GDS of a cell library")
     parser.add_argument("--black-box", default="", help="cells that have no layout, as a regular expression")
     parser.add_argument("--output", required=True)
@@ -18,12 +19,16 @@ def main():
 
     # DEF WITH THE PLATFORM'S LAYER MAP
     # The technology file names its LEF relative to the DEF's folder, which
-    # would lose every via without an error, so the LEF is given in full.
+    # would lose every via without an error, so the LEFs are given in full.
+    # The cell LEFs give each placeholder its size, without which every
+    # flipped cell lands one row off. Their geometry is not drawn, since
+    # the libraries' layouts fill the cells below.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = [str(pathlib.Path(args.lef).resolve())]
+    options.lefdef_config.lef_files = [str(pathlib.Path(lef).resolve()) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.macro_resolution_mode = 2
 
     layout = db.Layout()
     layout.read(args.def_file, options)

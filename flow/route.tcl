@@ -1,10 +1,5 @@
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
-set_thread_count $thread_count
-
-set results $::env(STAGE_DIR)
-set reports $results/reports
-file mkdir $reports
+source $flow_dir/stage.tcl
 
 # DESIGN
 # The tree is built, so the constraints count the port budgets from the
@@ -96,8 +91,7 @@ puts $summary "antenna violations, detailed routes     $antenna_detailed"
 close $summary
 
 # SAVE
+# Router violations do not stop the flow here: make check-stage judges them
+# against the pending list.
 write_db $results/$design.odb
-if {$violations > 0} {
-  error "$violations router DRC violations remain, see $reports/drc.rpt"
-}
 write_def $results/$design.def
