@@ -23,6 +23,8 @@ FORCE:
 include tools/synth.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include scripts/checks.mk
+-include flow/views.mk
 include tools/equiv.mk
 -include tools/sim.mk
 
@@ -43,14 +45,21 @@ check-slack-selftest:
 	@echo "check_slack.py rejects tests/cases/setup_negative.rpt as expected"
 
 signoff-function:
-	signoff run signoff/rob.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/rob.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(BUILD)/place/rob.def
 	signoff run signoff/rob.toml --early $(BUILD)/place/rob.def --out $(SIGNOFF_OUT)/early
 
-# The test command of the README, run by CI on every landing.
-ci: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest \
-	scan-shift scan-shift-selftest xcheck xcheck-selftest signoff-early
-	$(MAKE) equiv NETLIST=$(BUILD)/place/rob.v
+# The test command of the README, run by CI on every landing. The flow runs
+# through detailed routing beside the bench, and the routed netlist is then
+# simulated and proved equal to the RTL.
+ci:
+	$(MAKE) -j3 --output-sync=target ci-layout
+	$(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final/final.v
+	$(MAKE) equiv NETLIST=$(BUILD)/final/final.v
 
-.PHONY: check-slack check-slack-selftest signoff-function signoff-early ci
+ci-layout: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest \
+	signoff-early final check-stage check-stage-selftest check-final-slack \
+	check-routed check-routed-selftest scan-shift-selftest xcheck-selftest
+
+.PHONY: check-slack check-slack-selftest signoff-function signoff-early ci ci-layout

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Print the supply feed points of the block for signoff/rob.toml.
+
+The chip's bumps sit on a square grid of BUMP_PITCH in each rail, with the
+VDD and VSS grids offset by half a pitch in x. Each bump is a pad of
+PAD_WIDTH, and it feeds every M9 strap of its own net that passes under the
+pad, at the bump's centre.
+"""
+
+import argparse
+import re
+import sys
+
+BUMP_PITCH = 50.0
+PAD_WIDTH = 16.0
+LAYER = "M9"
+
+
+def read_straps(def_path):
+    units = None
+    straps = {}
+    net = None
+    in_special = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                in_special = False
+            elif in_special:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                shape = re.search(rf"\b{LAYER} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if shape and net:
+                    x_start, y_start, x_end, y_end = (int(value) for value in shape.groups()[1:])
+                    if x_start != x_end:
+                        sys.exit(f"bump_sources.py: {LAYER} strap of {net} is not vertical: {line.strip()}")
+                    straps.setdefault(net, []).append((x_start, min(y_start, y_end), max(y_start, y_end)))
+    if units is None or not straps:
+        sys.exit(f"bump_sources.py: no units or no {LAYER} straps in {def_path}")
+    die = [value / units for value in die]
+    return units, die, {net: [(x / units, low / units, high / units) for x, low, high in shapes]
+                        for net, shapes in straps.items()}
+
+
+def bump_grid(die, offset):
+    x_low, y_low, x_high, y_high = die
+    centres = []
+    y = y_low + BUMP_PITCH / 2
+    while y < y_high:
+        x = x_low + BUMP_PITCH / 2 + offset
+        while x < x_high:
+            centres.append((x, y))
+            x += BUMP_PITCH
+        y += BUMP_PITCH
+    return centres
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--power", default="VDD")
+    parser.add_argument("--ground", default="VSS")
+    arguments = parser.parse_args()
+
+    _, die, straps = read_straps(arguments.def_path)
+    for net, offset in ((arguments.power, 0.0), (arguments.ground, BUMP_PITCH / 2)):
+        if net not in straps:
+            sys.exit(f"bump_sources.py: net {net} has no {LAYER} straps")
+        points = []
+        for bump_x, bump_y in bump_grid(die, offset):
+            for x, low, high in straps[net]:
+                if abs(x - bump_x) <= PAD_WIDTH / 2 and low <= bump_y <= high:
+                    points.append(f'["{LAYER}", {x:.3f}, {bump_y:.3f}]')
+        if not points:
+            sys.exit(f"bump_sources.py: no bump of {net} lands on a strap")
+        print(f"sources.{net} = [{', '.join(points)}]")
+
+
+if __name__ == "__main__":
+    main()
