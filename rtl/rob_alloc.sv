@@ -95,10 +95,12 @@ module rob_alloc #(
   logic [CHUNKS-1:0] tag_hot_q;
   logic [6:0]        avail_q;          // chunks in the pool not yet accepted
   logic [6:0]        held_q [4];
-  // The allocation guard of the metal respin reads empty_q. Nothing in this
-  // revision does, so synthesis must be told to keep it.
+  // The allocation guard of the metal respin reads empty_q and idle_q.
+  // Nothing in this revision does, so they carry the keep attribute, without
+  // which synthesis drops them.
   // verilator lint_off UNUSEDSIGNAL
-  logic [3:0]        empty_q;          // thread holds no chunk
+  (* keep *) logic [3:0] empty_q;      // thread holds no chunk
+  (* keep *) logic [3:0] idle_q;       // thread is enabled and holds no chunk
   // verilator lint_on UNUSEDSIGNAL
 
   assign disp_ready = ready_q;
@@ -246,6 +248,7 @@ module rob_alloc #(
       tag_hot_q <= '0;
       avail_q <= 7'(CHUNKS);
       empty_q <= '1;
+      idle_q <= '0;
       for (int t = 0; t < 4; t++) begin
         held_q[t] <= '0;
       end
@@ -257,6 +260,7 @@ module rob_alloc #(
       for (int t = 0; t < 4; t++) begin
         held_q[t] <= held_d[t];
         empty_q[t] <= (held_d[t] == 7'd0);
+        idle_q[t] <= cfg_enable[t] & (held_d[t] == 7'd0);
       end
     end
   end
