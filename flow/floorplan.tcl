@@ -33,27 +33,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The width is a multiple of six site widths, so that every macro column
-# starts on the site grid, and the height a whole number of rows.
-set column_step 0.324
-set row_step 0.27
-set macro_step 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set best_error inf
-foreach height [list \
-  [expr {$row_step * floor(sqrt($core_target / $aspect_ratio) / $row_step)}] \
-  [expr {$row_step * ceil(sqrt($core_target / $aspect_ratio) / $row_step)}]] {
-  foreach width [list \
-    [expr {$column_step * floor($height * $aspect_ratio / $column_step)}] \
-    [expr {$column_step * ceil($height * $aspect_ratio / $column_step)}]] {
-    set error [expr {abs($width * $height / $core_target - 1) + abs($width / $height / $aspect_ratio - 1)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set core_width $width
-      set core_height $height
-    }
-  }
-}
+# The outline is fixed at RTL freeze (settings.tcl). It was sized from the
+# measured cell area for the starting utilization, with the width a multiple
+# of six site widths, so that every macro column starts on the site grid,
+# and the height a whole number of rows. The utilization is reported below
+# and held to its target by make check-routed.
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin
@@ -67,6 +51,9 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # MACRO GROUPS
+# Macro rows start on multiples of 2.16 um, eight cell rows.
+set macro_step 2.16
+
 set groups {payload recovery pc}
 foreach group $groups {
   set macros($group) {}

@@ -3,8 +3,12 @@ set design rob
 set thread_count 8
 
 # FLOORPLAN
+# The core outline is fixed at RTL freeze: 576 site widths by 461 rows, from
+# 7,845 um2 of cells and 6,554 um2 of macros at 62% utilization and 1.5:1.
 set utilization 0.62
 set aspect_ratio 1.5
+set core_width 186.624
+set core_height 124.47
 set core_margin 4.32
 set site asap7sc7p5t
 set macro_master fakeregfile_64x64
