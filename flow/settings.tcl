@@ -68,7 +68,6 @@ set clock_layers {M4 M7}
 set routing_adjustments {M2 0.25 M3 0.25 M4 0 M5 0.25 M6 0 M7 0.25}
 set south_macro_m6_adjustment 0.3
 set congestion_iterations 100
-set global_route_slack_limit 10
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
