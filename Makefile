@@ -25,6 +25,7 @@ include tools/synth.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include eco/eco.mk
 include tools/equiv.mk
 -include tools/sim.mk
 
@@ -44,10 +45,18 @@ check-slack-selftest:
 		echo "check_slack.py passed negative slack"; exit 1; fi
 	@echo "check_slack.py rejects tests/cases/setup_negative.rpt as expected"
 
-signoff-function:
+# The sign-off configuration reads the macro's view without its clock-edge
+# energy, written afresh for every run.
+MACRO_POWER_VIEW := $(BUILD)/macro/fakeregfile_64x64.lib
+
+macro-power-view:
+	python3 scripts/macro_power_view.py --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	  --output $(MACRO_POWER_VIEW)
+
+signoff-function: macro-power-view
 	signoff run signoff/rob.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
-signoff-early: $(BUILD)/place/rob.def
+signoff-early: $(BUILD)/place/rob.def macro-power-view
 	signoff run signoff/rob.toml --early $(BUILD)/place/rob.def --out $(SIGNOFF_OUT)/early
 
 # The test command of the README, run by CI on every landing. The flow runs
@@ -62,4 +71,4 @@ ci-layout: signoff-function place check-slack check-slack-selftest check-layout 
 	signoff-early final check-stage check-stage-selftest check-final-slack \
 	check-routed check-routed-selftest scan-shift-selftest xcheck-selftest
 
-.PHONY: check-slack check-slack-selftest signoff-function signoff-early ci ci-layout
+.PHONY: check-slack check-slack-selftest macro-power-view signoff-function signoff-early ci ci-layout

@@ -115,7 +115,7 @@ $(SDC_VIEWS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_RUN)/%/$(DESIGN).sdc
 # earlier one fails, and the failed steps are listed at the end. Only the
 # verdict SIGNOFF PASS counts, since an open item also exits with 0.
 signoff:
-	$(MAKE) final gds
+	$(MAKE) final gds macro-power-view
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN); \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \

@@ -2,9 +2,9 @@
 """Print the supply feed points of the block for signoff/rob.toml.
 
 The chip's bumps sit on a square grid of BUMP_PITCH in each rail, with the
-VDD and VSS grids offset by half a pitch in x. Each bump is a pad of
+VDD and VSS grids offset by half a pitch in x. Each bump is a square pad of
 PAD_WIDTH, and it feeds every M9 strap of its own net that passes under the
-pad, at the bump's centre.
+pad, over the whole length that the pad covers, at points POINT_STEP apart.
 """
 
 import argparse
@@ -13,6 +13,7 @@ import sys
 
 BUMP_PITCH = 50.0
 PAD_WIDTH = 16.0
+POINT_STEP = 2.0
 LAYER = "M9"
 
 
@@ -76,8 +77,13 @@ def main():
         points = []
         for bump_x, bump_y in bump_grid(die, offset):
             for x, low, high in straps[net]:
-                if abs(x - bump_x) <= PAD_WIDTH / 2 and low <= bump_y <= high:
-                    points.append(f'["{LAYER}", {x:.3f}, {bump_y:.3f}]')
+                if abs(x - bump_x) > PAD_WIDTH / 2:
+                    continue
+                steps = int(PAD_WIDTH / POINT_STEP)
+                for step in range(steps + 1):
+                    y = bump_y - PAD_WIDTH / 2 + step * POINT_STEP
+                    if low <= y <= high:
+                        points.append(f'["{LAYER}", {x:.3f}, {y:.3f}]')
         if not points:
             sys.exit(f"bump_sources.py: no bump of {net} lands on a strap")
         print(f"sources.{net} = [{', '.join(points)}]")
