@@ -1,0 +1,335 @@
+# NETLIST QUERIES
+proc instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc location {inst} {
+  return [$inst getLocation]
+}
+
+# Synthesis appends the kind of flop to each register name.
+proc register {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string first "$name\$" [string map {\\ ""} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] registers named $name"
+  }
+  return [lindex $found 0]
+}
+
+# Clock port behind a flop, and whether a clock gate lies on the way.
+proc clock_root {inst} {
+  set net [pin_net $inst CLK]
+  set gated 0
+  while {[llength [$net getBTerms]] == 0} {
+    set source [driver $net]
+    if {[string match ICG* [master_of $source]]} {
+      set gated 1
+      set net [pin_net $source CLK]
+    } else {
+      set net [pin_net $source A]
+    }
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] $gated]
+}
+
+# SPARE CELLS
+# A spare is free while every input hangs on a tie cell and its output
+# drives nothing. The flops only need a tied D pin, since their output
+# feeds the scan chain.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [string match TIELO* [master_of [driver $net]]]
+}
+
+proc spare_free {inst} {
+  if {[string match SDFH* [master_of $inst]]} {
+    return [tied [$inst findITerm D]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ![tied $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set touched [dict create]
+set used {}
+set gates {}
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+# Nearest free spare of a master to a point, with an optional clock for flops.
+proc take_spare {master x y {clock ""}} {
+  set best NULL
+  set best_distance inf
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]] || [master_of $inst] ne "${master}$::spare_suffix"} {
+      continue
+    }
+    if {[$inst getName] in $::used || ![spare_free $inst]} {
+      continue
+    }
+    if {$clock ne "" && [clock_root $inst] ne [list $clock 0]} {
+      continue
+    }
+    lassign [location $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no free spare $master $clock"
+  }
+  lappend ::used [$best getName]
+  return $best
+}
+
+# Takes a spare input off its tie. A tie net left without loads is removed,
+# and its cell stays in place with an open output.
+proc untie {iterm} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {[llength [$net getITerms]] == 1} {
+    dict unset ::touched [$net getName]
+    odb::dbNet_destroy $net
+  } else {
+    touch $net
+  }
+}
+
+proc attach {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    if {[tied $iterm]} {
+      untie $iterm
+    } else {
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Moves a register's D pin from its old net to a new one.
+proc redirect {inst net} {
+  attach [$inst findITerm D] $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  touch $net
+  return $net
+}
+
+# Centre of the cells that drive a list of nets, or of all cells on a net
+# that a port drives.
+proc centre {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    if {[catch {driver $net} source]} {
+      set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    } else {
+      set cells [list $source]
+    }
+    foreach cell $cells {
+      lassign [location $cell] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Builds one gate from a spare near the cells that drive its inputs, or
+# near a given cell. Pins left out of the list stay on their tie cells, at
+# logic 0.
+proc gate {master output pins {near ""}} {
+  if {$near eq ""} {
+    lassign [centre [lsort -unique [dict values $pins]]] x y
+  } else {
+    lassign [location $near] x y
+  }
+  set inst [take_spare $master $x $y]
+  foreach {pin net} $pins {
+    attach [$inst findITerm $pin] $net
+  }
+  set net [new_net $output]
+  [$inst findITerm Y] connect $net
+  lappend ::gates [list [$inst getName] $master $output $pins]
+  return $net
+}
+
+# A spare flop takes the name of its RTL register, so that the equivalence
+# check and sign-off pair the two.
+proc flop {clock near name} {
+  lassign [location $near] x y
+  set inst [take_spare SDFHx1 $x $y $clock]
+  lappend ::gates [list [$inst getName] SDFHx1 $name [list CLK [pin_net $inst CLK]]]
+  $inst rename $name
+  return $inst
+}
+
+# FROZEN VIEW
+# Cells are keyed by their database id, which a renamed spare keeps.
+proc placement {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    lappend cells [list [$inst getId] [master_of $inst] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort -integer -index 0 $cells]
+}
+
+proc cell_changes {before after} {
+  set changes [expr {abs([llength $before] - [llength $after])}]
+  foreach old $before new $after {
+    if {$old ne $new} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+proc m1_length {nets} {
+  set length 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+        incr length [$shape getLength]
+      }
+    }
+  }
+  return $length
+}
+
+# ROUTING
+# Only the touched nets lose their wires. The router may still reach a pin
+# with wire below its bottom layer, so the M1 wire length is read back
+# from the design afterwards.
+proc route_touched {reports} {
+  foreach net [dict values $::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
+    -output_drc $reports/drc.rpt -verbose 0
+  set violations 0
+  if {[file exists $reports/drc.rpt]} {
+    set channel [open $reports/drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  return $violations
+}
+
+# TIMING
+# Setup and hold at both corners, from a fresh extraction.
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc slacks {endpoint} {
+  set result {}
+  foreach {scene delay} {func_slow max func_fast max func_slow min func_fast min} {
+    set path [find_timing_paths -scenes $scene -path_delay $delay -to $endpoint]
+    lappend result [expr {[llength $path] > 0 ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+  }
+  return $result
+}
+
+# REPORT
+proc report_change {file limit base_slacks endpoints fanout_checks facts} {
+  set report [open $file w]
+  puts $report "spare cells used"
+  foreach entry $::gates {
+    lassign $entry inst master output pins
+    set pin_text {}
+    foreach {pin net} $pins {
+      lappend pin_text "$pin=[$net getName]"
+    }
+    puts $report [format "  %-28s %-8s %-28s %s" $inst $master $output [join $pin_text " "]]
+  }
+  puts $report [format "%-44s %d (limit %d)" "gates, flops included" [llength $::gates] $limit]
+  puts $report [format "%-44s %d" "touched nets" [dict size $::touched]]
+  puts $report "  [join [lsort [dict keys $::touched]] " "]"
+  foreach {label value} $facts {
+    puts $report [format "%-44s %s" $label $value]
+  }
+  puts $report "slack at the touched registers (ps), after the change, then in the base database"
+  puts $report [format "  %-40s %7s %7s %7s %7s  %7s %7s %7s %7s" "" {*}[lrepeat 2 setup setup hold hold]]
+  puts $report [format "  %-40s %7s %7s %7s %7s  %7s %7s %7s %7s" "" {*}[lrepeat 4 SS FF]]
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set base [expr {[dict exists $base_slacks $name] ? [dict get $base_slacks $name] : [lrepeat 4 -]}]
+    puts $report [format "  %-40s %7s %7s %7s %7s  %7s %7s %7s %7s" $name {*}[slacks $endpoint] {*}$base]
+  }
+  foreach {label net} $fanout_checks {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    puts $report "$label: [join $loads { }]"
+  }
+  close $report
+}
