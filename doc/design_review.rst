@@ -36,20 +36,23 @@ R6    a core reset alone loses the               medium    the ring resends the 
       configuration                                        configuration continuously;
                                                            ``disp_ready`` stays 0 until a
                                                            configuration arrives
-R7    the respin's retire-limit bit on a spare   high      spare flops on free-running leaves;     respin run (not built yet)
-      flop without a clear, on a gated leaf,               the bit joins the configuration
-      or behind a new synchronizer; a gate in              transfer; its gate sits on the input
-      the head loop                                        of ``pick1``'s valid register
-R8    the allocation guard within 30 gates       high      ``avail_q``, ``empty_q`` and the        respin run (not built yet)
-      reads a free count two edges stale                   enables are named registers beside the
-                                                           ready logic, and ``avail_q`` counts
-                                                           accepted chunks
+R7    the respin's retire-limit bit on a spare   high      spare flops on free-running leaves;     run 006 (12 gates, the gate
+      flop without a clear, on a gated leaf,               the bit joins the configuration         outside the loop); no A1
+      or behind a new synchronizer; a gate in              transfer through a holding copy of its  bench run yet
+      the head loop                                        own (three flops); its gate sits on
+                                                           the D pin of the ``pick1`` valid flop
+R8    the allocation guard within 30 gates       high      ``avail_q``, ``empty_q`` and            run 006; no A1 bench run
+      reads a free count two edges stale                   ``idle_q`` are named registers beside   yet
+                                                           the ready logic, kept in synthesis,
+                                                           and ``avail_q`` counts accepted
+                                                           chunks
 R9    an early macro clock built at SS shrinks   medium    the lead is sized at FF (at least 55    hold at FF in the first
-      to 28 ps at FF, below the 50 ps hold                 ps there)                               full sign-off run (not run
-                                                                                                   yet)
+      to 28 ps at FF, below the 50 ps hold                 ps there)                               whole sign-off run (run 005:
+                                                                                                   +6.0 ps, none on macro
+                                                                                                   inputs)
 R10   ASAP7's scan flops have no reset pin       high      synchronous clears from each domain's   the scan swap report and
                                                            reset pipeline; only the synchronizers  the scan shift simulation
-                                                           use the asynchronous-reset flop         (not run yet)
+                                                           use the asynchronous-reset flop         of the routed netlist
 ====  =========================================  ========  ======================================  ==========================
 
 Second review

@@ -235,6 +235,11 @@ the core runs. They keep their last values while the core is in reset, and show
 the cleared core within 10 ring cycles after it. After a ring reset they read 0
 until the first snapshot arrives, within 10 ring cycles.
 
+The metal-only revision A1 gives CONTROL bit 4 a meaning: when it is set,
+retire takes entries from one thread a cycle. It resets to 0, reads back as
+written, and reaches the core with the enables and quotas, within the same
+bounds. In A0 the bit reads 0.
+
 A quota written below what a thread holds takes nothing away: the thread is
 not offered chunks until its count falls below the quota. An enable of 0 stops
 offers to the thread; its chunks retire normally.

@@ -104,7 +104,13 @@ allocation guard of the respin also reads:
 - ``avail_q``: chunks in the pool that have not been accepted. It drops by one
   at each accept edge and rises by the number of chunks returned.
 - ``empty_q[t]``: thread t holds no chunk (its count is zero).
+- ``idle_q[t]``: thread t is enabled and holds no chunk. It is registered from
+  the enables and the next count, so it follows a change of the enables one
+  core cycle later.
 - the thread enables of the current configuration.
+
+Nothing in this revision reads ``empty_q`` or ``idle_q``, so both carry the
+keep attribute.
 
 A chunk counts toward its thread from its accept edge until it returns to the
 pool, so squashed chunks still held for the drain or the walk count too.
@@ -508,8 +514,20 @@ after the scan swap and 6,554 um2 of macros, which gives a core target of
 23,224 um2. Rounded to whole rows (2.16 um steps of height) and to a width
 that keeps every macro column on the site and M5 grid (0.324 um steps), the
 core is 186.62 x 124.47 um (23,229 um2, aspect 1.499), with a 4.32 um margin,
-so the die is 195.26 x 133.11 um. The outline is fixed at RTL freeze from the
-measured cell area.
+so the die is 195.26 x 133.11 um.
+
+The RTL is frozen at commit ``39c0d4c``. The outline is fixed at that freeze as
+``core_width`` and ``core_height`` in ``flow/settings.tcl``:
+
+==========  ==============  ==============  ==========
+outline     width           height          area
+==========  ==============  ==============  ==========
+core        186.624 um      124.470 um      23,229 um2
+die         195.264 um      133.110 um      25,992 um2
+==========  ==============  ==============  ==========
+
+The frozen RTL gives 7,852 um2 of standard cells after the scan swap, so the
+starting utilization stays at 62.0%.
 
 - North band: the 16 payload macros, the 4 recovery macros and the 4 retire PC
   macros (copies 2 and 3), in two rows of six columns. In each column a
@@ -556,8 +574,12 @@ power only. Signals use M2 to M7. The static drop must stay within 3% of each
 rail (21 mV at 0.7 V, the typical corner at which power is computed), with
 2.5 mW for each of the 28 macros (70 mW, 100 mA at 0.7 V) on top of the cells.
 The drop is computed with feed points that stand for the chip's bumps, not at
-every strap. An estimate at the layout stage, with one feed point every 50 um
-a rail, read 1.7% on VDD and 2.7% on VSS.
+every strap. We take a bump every 50 um in x and y for each rail, the VSS
+bumps offset by 25 um in x, each a 16 um pad that feeds the M9 straps of its
+rail along the length it covers. The chip's own bump map replaces this
+model when it is known. The platform's view of the register file states an
+energy on every clock edge (about 5.8 mW a macro at 1.05 GHz), so sign-off
+reads a copy without it and counts the 2.5 mW of the limits alone.
 
 Spare cells
 ~~~~~~~~~~~
@@ -569,6 +591,28 @@ cell, so an AO22 with the group's inverter serves as one. The flops hang on the
 nearest free-running leaf of ``clk_core``, and in tiles with ring logic on
 ``clk_ring`` as well, and are stitched into the chains. Spare inputs are tied
 through wires on M2 or above, so a change never touches M1.
+
+Respin hooks
+~~~~~~~~~~~~
+
+The metal-only revision A1 adds the allocation guard and the one-thread
+retire limit from spare cells alone. A0 keeps what both read:
+
+- ``avail_q``, ``empty_q`` and ``idle_q`` beside the ready logic (see Dispatch
+  and the tag). The guard acts on the D inputs of ``ready_q``: thread t is
+  offered a chunk only while ``avail_q`` is at least one, plus one if any
+  offer stands, plus the number of other threads with ``idle_q`` set.
+- ``pick1_valid_q`` in ``rob_retire``. The limit clears its D input, outside
+  the head loop.
+- the CONTROL write select, the configuration load (``cfg_load``) and capture
+  (``cfg_capture``) enables, and both domains' clears in ``rob_ring``.
+
+The limit bit takes three spare flops with a synchronous clear or a load
+enable each: CONTROL bit 4 on ``clk_ring``, a holding copy that loads with
+``cfg_hold``, and a core copy that captures with the enables. A core flop fed
+straight from CONTROL could sample the bit while a ring write changes it, so
+the holding copy keeps the crossing qualified. Both changes were tried on the
+routed A0 database (run 006).
 
 Scan chains
 ~~~~~~~~~~~
