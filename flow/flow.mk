@@ -36,7 +36,7 @@ ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route.tcl
 FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/finish.tcl
 GDS_INPUTS = $(FINAL_DIR)/final.def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(LEF_FILES) $(GDS_FILES)
-PICTURE_INPUTS = $(PLACE_DIR)/$(DESIGN).def flow/settings.tcl flow/picture.tcl
+PICTURE_INPUTS = $(FINAL_DIR)/final.def flow/settings.tcl flow/picture.tcl
 
 .PHONY: floorplan place cts route final gds picture check-layout check-layout-selftest \
 	check-stage check-stage-selftest check-final-slack
@@ -115,7 +115,7 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds_inputs.sha256
 	@tail -1 $(@D)/gds.log
 
 $(PICTURE_DIR)/$(DESIGN).png: $(PICTURE_DIR)/inputs.sha256
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/final.def IMAGE_FILE=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # LAYOUT CHECK
