@@ -1,5 +1,8 @@
 include = "signoff/rob.limits.toml"
 design = "design.json"
+# The timing audit searches the paths of each port alone and needs about two
+# hours a mode on this block, past the default time-out of one hour.
+patience = 3
 
 [files]
 synth = "build/rob/synth/rob.v"
