@@ -20,7 +20,7 @@ mutants                 pass        26 of 30, 16 of 20 in control logic
 gatesim                 pass        24 runs, synthesized and final netlist
 size, structure         pass        51,740 cells
 equiv, rtl              pass        35 of 31,750 points rest on random cycles
-crossings               pass        7 items with the five ``[[crossing]]`` entries
+crossings               pass        7 items, with five ``[[crossing]]`` entries
 placement, macros       pass
 grid, routing           pass        0 router markers, no open or short
 antenna                 n/a         ASAP7 has no antenna rules
@@ -32,7 +32,8 @@ ir                      pass        2.1% VDD, 2.0% VSS, fed over every strap
 lvs                     fail        300,578 cells out of place in the GDS
 drc                     fail        the same GDS
 clocks, sdc,            time-out    see below
-constrained, exceptions
+constrained,
+exceptions
 ======================  ==========  =============================================
 
 The GDS
@@ -64,9 +65,8 @@ DEF at SS: ``disp_pc[41]``, ``cmpl_tag[3]``, ``ring_in_data[3]``), and the
 block has 1,139 input ports, each searched twice, so the audit needs close
 to three hours a mode. It had covered 707 ports after its first hour. The layout tool answers the same
 searches in under a millisecond. The early run, which groups the bits of a
-bus, passes these checks on the placed DEF. The items stay open with a
-``tool:`` reason in ``signoff/pending``, and the project's own checks stand in
-for them: ``make check-stage`` (no unconstrained endpoint, no constraint that
+bus, passes these checks on the placed DEF. The items stay open in
+``signoff/pending``, and the project's own checks stand in for them: ``make check-stage`` (no unconstrained endpoint, no constraint that
 matches nothing) and ``make check-routed`` (port registers within 30 ps of
 the mean arrival at every corner).
 

@@ -14,9 +14,16 @@ run                                    commit       stage      WNS    TNS       
 ``003_mutants.rst``                    ``05b9757``  bench      --     --        --      --        --     26 of 30 and 16 of 20 mutants
 ``004_first_route.rst`` (first)        --           route      +28.1  0         +10.1   21 edges  46     --
 ``004_first_route.rst``                ``e8c5bc6``  final      +45.7  0         +6.6    --        0      69% utilization
+``005_first_signoff.rst``              ``ed636e2``  sign-off   +44.1  0         +6.0    --        0      GDS off by a row; audit time-out
+``006_respin_trial.rst`` (first)       --           respin     -437   --        --      --        0      guard 47 gates, limit 12
+``006_respin_trial.rst``               ``dd88603``  respin     +137   0         +57.6   --        0      guard 21 gates, limit 14
+``007_frozen_signoff.rst`` (global)    ``b267de9``  route      -24.7  --        --      30 edges  --     stopped at the 10 ps limit
+``007_frozen_signoff.rst``             ``56f778c``  sign-off   +12.3  0         +10.0   --        0      68.1% utilization, 102.3 mW
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
-Slack and TNS are in ps. The synthesis figure is synthesis's own estimate of
+Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
+hold at FF), and respin rows the worst slack of the endpoints that the
+changes touch. The synthesis figure is synthesis's own estimate of
 the layout, against a 5% extra derate. Hold from run 004 on is at FF with
 propagated clocks. Overflow counts global-route edges over the adjusted
 capacity, which the detailed router resolved.
