@@ -30,8 +30,9 @@ flow's own timing::
 
 A trial with the bundle gate enabled by ``disp_valid`` alone (the bundle's
 readers all wait for ``bundle_valid``) took that path off the port's ready
-select: +33.1 ps after the clock tree, but -17.2 ps on global routes on other
-paths, so the frozen RTL keeps its enable.
+select: +33.1 ps after the clock tree, but -17.2 ps on global routes (the
+retire and flush stage-2 registers) and +1.2 ps routed, so the frozen RTL
+keeps its enable.
 
 Sign-off
 --------
