@@ -37,7 +37,7 @@ $(ECO_DIR)/%/rtl/rob.sv: $(ECO_DIR)/%/rtl/inputs.sha256
 # LAYOUT CHANGES
 # The routed database is read as it stands and enters the digest only. As a
 # prerequisite it would let make rebuild the layout stages behind it.
-ECO_LAYOUT_INPUTS = eco/spares.tcl tools/pnr.mk flow/settings.tcl flow/corners.tcl \
+ECO_LAYOUT_INPUTS = eco/spares.tcl tools/pnr.mk flow/stage.tcl flow/settings.tcl flow/corners.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl
 
 eco-alloc-guard: $(ECO_DIR)/alloc_guard/$(DESIGN).def $(ECO_DIR)/alloc_guard/rtl/rob.sv

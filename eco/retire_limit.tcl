@@ -1,22 +1,5 @@
 set eco_dir [file dirname [file normalize [info script]]]
-set flow_dir [file join $eco_dir .. flow]
-source $flow_dir/settings.tcl
-# The change touches a few dozen nets, so four threads are enough.
-set_thread_count 4
-
-set results $::env(STAGE_DIR)
-set reports $results/reports
-file mkdir $reports
-
-# DESIGN
-set ::clock_tree_built 1
-read_db $::env(INPUT_DB)
-source $flow_dir/corners.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-set block [ord::get_db_block]
 source $eco_dir/spares.tcl
-set gate_limit 29
 
 # Net of a port, after its input buffer where it has one.
 proc port_buffer_net {port} {
@@ -93,16 +76,7 @@ set pick_flop [register u_retire.pick1_valid_q]
 set pick_valid [pin_net $pick_flop D]
 
 # BASE TIMING
-extract $results/base.spef
-set base_slacks {}
-foreach inst [list $pick_flop $out_flop] {
-  set endpoint [get_pins "[$inst getName]/D"]
-  dict set base_slacks [get_full_name $endpoint] [slacks $endpoint]
-}
-
-set cells_before [placement]
-set wiring_faults_before [check_wiring]
-global_route -start_incremental
+start_change [lmap inst [list $pick_flop $out_flop] {get_pins "[$inst getName]/D"}]
 
 # RETIRE LIMIT
 # The bit takes three spare flops: CONTROL bit 4, its holding copy, both on
@@ -143,30 +117,5 @@ foreach inst [list $limit_flop $hold_flop $core_flop $pick_flop $out_flop] {
 set fanout_checks [list "loads of the pick1 gate" [pin_net $pick_flop D] \
   "loads of the limit in force" $retire_one_n]
 
-# ROUTING AND CHECKS
-set violations [route_touched $reports]
-set wiring_faults_after [check_wiring]
-set cell_changes [cell_changes $cells_before [placement]]
-set m1_length [m1_length [dict values $touched]]
-
-# SAVE
-write_db $results/$design.odb
-write_def $results/$design.def
-write_verilog -remove_cells $filler_cells $results/$design.v
-
-# REPORT
-extract $results/$design.spef
-report_checks -scenes func_slow -path_delay max -to $endpoints -group_path_count [llength $endpoints] \
-  -endpoint_path_count 1 -format full -digits 1 > $reports/touched_setup.rpt
-report_checks -scenes func_fast -path_delay min -to $endpoints -group_path_count [llength $endpoints] \
-  -endpoint_path_count 1 -format full -digits 1 > $reports/touched_hold.rpt
-report_change $reports/eco.rpt $gate_limit $base_slacks $endpoints $fanout_checks \
-  [list "router DRC violations" $violations \
-    "wiring faults (opens, dead ends, loops)" "$wiring_faults_before before, $wiring_faults_after after" \
-    "cells moved, added or removed" $cell_changes \
-    "M1 wire on the touched nets" "$m1_length nm"]
-
-if {[llength $gates] > $gate_limit || $violations > 0 || $wiring_faults_after > $wiring_faults_before
-    || $cell_changes > 0 || $m1_length > 0} {
-  error "the change misses a limit, see $reports/eco.rpt"
-}
+# ROUTING, SAVE AND REPORT
+finish_change $endpoints $fanout_checks

@@ -1,3 +1,19 @@
+# BASE DATABASE
+# Both changes open the routed database with the stage settings, its
+# corners and the flow's routing layers.
+set flow_dir [file join $eco_dir .. flow]
+source $flow_dir/stage.tcl
+# The change touches a few dozen nets, so four threads are enough.
+set_thread_count 4
+
+set ::clock_tree_built 1
+read_db $::env(INPUT_DB)
+source $flow_dir/corners.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set gate_limit 29
+
 # NETLIST QUERIES
 proc instance {name} {
   set inst [$::block findInst $name]
@@ -332,4 +348,49 @@ proc report_change {file limit base_slacks endpoints fanout_checks facts} {
     puts $report "$label: [join $loads { }]"
   }
   close $report
+}
+
+# CHANGE START AND END
+# The base slacks, cells and wiring faults are taken before the spares are
+# rewired inside an incremental global route.
+proc start_change {endpoints} {
+  global results base_slacks cells_before wiring_faults_before
+  extract $results/base.spef
+  set base_slacks {}
+  foreach endpoint $endpoints {
+    dict set base_slacks [get_full_name $endpoint] [slacks $endpoint]
+  }
+  set cells_before [placement]
+  set wiring_faults_before [check_wiring]
+  global_route -start_incremental
+}
+
+# Routes the touched nets, saves and reports the change, and stops where
+# it misses a limit.
+proc finish_change {endpoints fanout_checks} {
+  global results reports design filler_cells gate_limit base_slacks cells_before wiring_faults_before
+  set violations [route_touched $reports]
+  set wiring_faults_after [check_wiring]
+  set cell_changes [cell_changes $cells_before [placement]]
+  set m1_length [m1_length [dict values $::touched]]
+
+  write_db $results/$design.odb
+  write_def $results/$design.def
+  write_verilog -remove_cells $filler_cells $results/$design.v
+
+  extract $results/$design.spef
+  report_checks -scenes func_slow -path_delay max -to $endpoints -group_path_count [llength $endpoints] \
+    -endpoint_path_count 1 -format full -digits 1 > $reports/touched_setup.rpt
+  report_checks -scenes func_fast -path_delay min -to $endpoints -group_path_count [llength $endpoints] \
+    -endpoint_path_count 1 -format full -digits 1 > $reports/touched_hold.rpt
+  report_change $reports/eco.rpt $gate_limit $base_slacks $endpoints $fanout_checks \
+    [list "router DRC violations" $violations \
+      "wiring faults (opens, dead ends, loops)" "$wiring_faults_before before, $wiring_faults_after after" \
+      "cells moved, added or removed" $cell_changes \
+      "M1 wire on the touched nets" "$m1_length nm"]
+
+  if {[llength $::gates] > $gate_limit || $violations > 0 || $wiring_faults_after > $wiring_faults_before
+      || $cell_changes > 0 || $m1_length > 0} {
+    error "the change misses a limit, see $reports/eco.rpt"
+  }
 }
