@@ -50,7 +50,7 @@ check-slack-selftest:
 MACRO_POWER_VIEW := $(BUILD)/macro/fakeregfile_64x64.lib
 
 macro-power-view:
-	python3 scripts/macro_power_view.py --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	python3 scripts/macro_power_view.py --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 	  --output $(MACRO_POWER_VIEW)
 
 signoff-function: macro-power-view

@@ -19,6 +19,7 @@ LAYER = "M9"
 
 def read_straps(def_path):
     units = None
+    die = None
     straps = {}
     net = None
     in_special = False
@@ -43,8 +44,8 @@ def read_straps(def_path):
                     if x_start != x_end:
                         sys.exit(f"bump_sources.py: {LAYER} strap of {net} is not vertical: {line.strip()}")
                     straps.setdefault(net, []).append((x_start, min(y_start, y_end), max(y_start, y_end)))
-    if units is None or not straps:
-        sys.exit(f"bump_sources.py: no units or no {LAYER} straps in {def_path}")
+    if units is None or die is None or not straps:
+        sys.exit(f"bump_sources.py: no units, die area or {LAYER} straps in {def_path}")
     die = [value / units for value in die]
     return units, die, {net: [(x / units, low / units, high / units) for x, low, high in shapes]
                         for net, shapes in straps.items()}
