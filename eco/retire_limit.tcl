@@ -101,10 +101,13 @@ start_change [lmap inst [list $pick_flop $out_flop] {get_pins "[$inst getName]/D
 # captures only the holding copy, which is stable while the request is
 # high. Capturing CONTROL bit 4 itself would let a ring write land inside
 # the capture window, since writes do not wait for the transfer.
+# The load select comes from an INVxp33 that four mux pins already load, so
+# the new bit takes its own copy from the hold select.
 set limit_flop [flop clk_ring $enable_flop u_ring.control_retire_one_n]
 set limit_n [pin_net $limit_flop QN]
-set keep_limit [gate NOR2x1 eco_retire_keep [list A $write_load B $limit_n]]
-set next_limit_n [gate AOI21x1 eco_retire_next_n [list A1 $write_load A2 $data_bit B $keep_limit]]
+set limit_load [gate INVx2 eco_retire_write_load [list A $write_hold]]
+set keep_limit [gate NOR2x1 eco_retire_keep [list A $limit_load B $limit_n]]
+set next_limit_n [gate AOI21x1 eco_retire_next_n [list A1 $limit_load A2 $data_bit B $keep_limit]]
 redirect $limit_flop [gate NOR2x1 eco_retire_control_d [list A $ring_clear B $next_limit_n]]
 
 set hold_flop [flop clk_ring [driver $cfg_load] u_ring.cfg_hold_retire_one_n]
@@ -119,8 +122,11 @@ set capture_load [gate NOR2x1 eco_retire_capture_load [list A $hold_n B $keep]]
 redirect $core_flop [gate AO22x1 eco_retire_capture_d [list A1 $keep A2 $capture_stay B1 $capture_load B2 $capture_load]]
 
 # The second pick loses its valid bit on the input of its register, so the
-# gate stays out of the head advance loop.
-redirect $pick_flop [gate OA22x2 eco_retire_pick1_valid_d [list A1 $pick_valid B1 $retire_one_n] $pick_flop]
+# gate stays out of the head advance loop. The core copy sits by the ring,
+# across the die from the pick, and its SDFHx1 output is too weak for that
+# wire, so an OA22x2 beside it drives the pick.
+set retire_one_pick_n [gate OA22x2 eco_retire_one_pick_n [list A1 $retire_one_n B1 $retire_one_n] $core_flop]
+redirect $pick_flop [gate OA22x2 eco_retire_pick1_valid_d [list A1 $pick_valid B1 $retire_one_pick_n] $pick_flop]
 
 # CONTROL bit 4 reads back.
 set answer_bit [gate NOR3x1 eco_retire_answer [list A $answer_n B $address_other C $limit_n]]
@@ -132,7 +138,8 @@ foreach inst [list $limit_flop $hold_flop $core_flop $pick_flop $out_flop] {
 }
 # The limit reaches the head advance loop only through pick1_valid_q.
 set fanout_checks [list "loads of the pick1 gate" [pin_net $pick_flop D] \
-  "loads of the limit in force" $retire_one_n]
+  "loads of the limit in force" $retire_one_n \
+  "loads of its copy for the pick" $retire_one_pick_n]
 
 # ROUTING, SAVE AND REPORT
 finish_change $endpoints $fanout_checks

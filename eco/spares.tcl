@@ -457,8 +457,24 @@ proc worst_slacks {} {
   return $result
 }
 
+# Pins over the slew or load limit, in any scene. This session's slews at
+# SS read 4 to 7% above sign-off's, so a change that adds none here keeps
+# that margin there.
+proc electrical_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed line in the limit report: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # REPORT
-proc report_change {file limit endpoints fanout_checks facts m1_outside} {
+proc report_change {file limit endpoints fanout_checks facts m1_outside electrical_new} {
   global base_slacks base_worst
   set report [open $file w]
   puts $report "spare cells used"
@@ -486,6 +502,9 @@ proc report_change {file limit endpoints fanout_checks facts m1_outside} {
   }
   foreach shape $m1_outside {
     puts $report "  outside its pin: $shape"
+  }
+  foreach pin $electrical_new {
+    puts $report "  newly over the limit: $pin"
   }
   puts $report "worst slack of the design (ps), after the change, then in the base database"
   foreach label {"setup SS, func" "hold FF, func" "setup SS, shift" "hold FF, shift"} after [worst_slacks] base $base_worst {
@@ -515,13 +534,14 @@ proc report_change {file limit endpoints fanout_checks facts m1_outside} {
 # The base slacks, cells and wiring faults are taken before the spares are
 # rewired inside an incremental global route.
 proc start_change {endpoints} {
-  global results base_slacks base_worst cells_before wiring_faults_before m1_before
+  global results base_slacks base_worst cells_before wiring_faults_before m1_before electrical_before
   extract $results/base.spef
   set base_slacks {}
   foreach endpoint $endpoints {
     dict set base_slacks [get_full_name $endpoint] [slacks $endpoint]
   }
   set base_worst [worst_slacks]
+  set electrical_before [electrical_violators]
   set cells_before [placement]
   set m1_before [m1_shapes]
   set wiring_faults_before [check_wiring]
@@ -531,7 +551,7 @@ proc start_change {endpoints} {
 # Routes the touched nets, reports the change, stops where it misses a
 # limit and saves it otherwise.
 proc finish_change {endpoints fanout_checks} {
-  global results reports design filler_cells gate_limit cells_before wiring_faults_before m1_before
+  global results reports design filler_cells gate_limit cells_before wiring_faults_before m1_before electrical_before
   set violations [route_touched $reports]
   set wiring_faults_after [check_wiring]
   set cell_changes [cell_changes $cells_before [placement]]
@@ -546,6 +566,12 @@ proc finish_change {endpoints fanout_checks} {
   write_verilog -remove_cells $filler_cells $results/$design.v
 
   extract $results/$design.spef
+  set electrical_new {}
+  foreach pin [electrical_violators] {
+    if {$pin ni $electrical_before} {
+      lappend electrical_new $pin
+    }
+  }
   report_checks -scenes func_slow -path_delay max -to $endpoints -group_path_count [llength $endpoints] \
     -endpoint_path_count 1 -format full -digits 1 > $reports/touched_setup.rpt
   report_checks -scenes func_fast -path_delay min -to $endpoints -group_path_count [llength $endpoints] \
@@ -555,11 +581,13 @@ proc finish_change {endpoints fanout_checks} {
       "wiring faults (opens, dead ends, loops)" "$wiring_faults_before before, $wiring_faults_after after" \
       "cells moved, added or removed" $cell_changes \
       "V1 pads and M1 wire added or removed" $m1_changed \
-      "of them outside their pins" [llength $m1_outside]] \
-    $m1_outside
+      "of them outside their pins" [llength $m1_outside] \
+      "pins over the slew or load limit, base" [llength $electrical_before] \
+      "pins newly over the slew or load limit" [llength $electrical_new]] \
+    $m1_outside $electrical_new
 
   if {[llength $::gates] > $gate_limit || $violations > 0 || $wiring_faults_after > $wiring_faults_before
-      || $cell_changes > 0 || [llength $m1_outside] > 0} {
+      || $cell_changes > 0 || [llength $m1_outside] > 0 || [llength $electrical_new] > 0} {
     file delete {*}$outputs
     error "the change misses a limit, see $reports/eco.rpt"
   }

@@ -43,9 +43,10 @@ layers = ["M1"]
 # V1 cut, and a tie that loses its spare input loses its V1 cut with it.
 # Sign-off counts each V1 cut among the M1 changes. The names are the
 # touched nets of the guard's change report and of the A1 change report,
-# and must follow any new build of the changes. Three of them (_003055_,
-# _030913_ and net3805) only gain pins, and sign-off finds no change on
-# them, so they are left out because a name that matches nothing fails.
+# with three neighbours that the router moved, and must follow any new
+# build of the changes. Four touched nets (_003055_, _021051_, _030913_ and
+# net3805) only gain pins, and sign-off finds no change on them, so they
+# are left out because a name that matches nothing fails.
 # M1 wire on the nets is held at zero by the change reports and by the XOR
 # of drawn M1 against the base.
 except = [
@@ -53,22 +54,25 @@ except = [
   "eco_*",
   # existing nets that reach new pins or leave tied ones
   "_003053_", "_003054_", "_007018_", "_007019_", "_007020_", "_007021_", "_008614_", "_013814_",
-  "_013824_", "_015541_", "_017629_", "_020673_", "_021052_", "_030893_", "_030914_", "_038258_",
+  "_013824_", "_015541_", "_017629_", "_020673_", "_030893_", "_030914_", "_038258_",
   "net3831", "net6467", "port_buffer_ring_in_data_4__net",
   "spare_6_2_tie_low", "spare_7_1_tie_low", "spare_7_2_tie_low",
   # outputs of the three spare flops, which keep their instance names while
   # each net takes the name of the register that it carries inverted
   "u_ring.control_retire_one_n", "u_ring.cfg_hold_retire_one_n", "u_ring.cfg_retire_one_n",
+  # neighbouring nets whose V1 cuts the router moved to make way, each
+  # inside the M1 of its pin
+  "_010039_", "clknet_leaf_43__010435_", "net8329",
   # spare ties left without a load, which stay on their cells unrouted
   "net10932", "net10942", "net11315", "net11321", "net11322", "net11331", "net11348", "net11355", "net11366", "net11369",
   "net11376", "net11439", "net11445", "net11446", "net11455", "net11470", "net11472", "net11474", "net11476", "net11477",
-  "net11479", "net11484", "net11486", "net11489", "net11501", "net11502", "net11503", "net11505", "net11507", "net11508",
-  "net11509", "net11510", "net11511", "net11512", "net11513", "net11515", "net11516", "net11517", "net11519", "net11520",
-  "net11521", "net11522", "net11524", "net11525", "net11526", "net11527", "net11530", "net11531", "net11532", "net11534",
-  "net11538", "net11539", "net11541", "net11548", "net11552", "net11555", "net11562", "net11596", "net11603", "net11625",
-  "net11627", "net11629", "net11631", "net11632", "net11634", "net11639", "net11641", "net11644", "net11656", "net11658",
-  "net11660", "net11662", "net11663", "net11665", "net11670", "net11672", "net11675", "net11676", "net11679", "net11682",
-  "net11686", "net11689", "net11696", "net11707", "net11710", "net11714", "net11717"
+  "net11479", "net11484", "net11486", "net11489", "net11501", "net11503", "net11505", "net11507", "net11508", "net11509",
+  "net11510", "net11512", "net11513", "net11515", "net11516", "net11517", "net11519", "net11520", "net11521", "net11524",
+  "net11526", "net11527", "net11530", "net11531", "net11532", "net11534", "net11538", "net11539", "net11541", "net11548",
+  "net11552", "net11555", "net11562", "net11596", "net11603", "net11625", "net11627", "net11629", "net11631", "net11632",
+  "net11634", "net11639", "net11641", "net11644", "net11645", "net11648", "net11652", "net11655", "net11656", "net11657",
+  "net11658", "net11660", "net11662", "net11663", "net11665", "net11666", "net11670", "net11672", "net11675", "net11676",
+  "net11677", "net11679", "net11680", "net11682", "net11686", "net11689", "net11696", "net11707", "net11717"
 ]
 reason = "new V1 cuts land the touched nets on their pins, inside the pin shapes, while the M1 wires stay as drawn, and every tie cell keeps its net"
 
