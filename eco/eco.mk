@@ -8,7 +8,7 @@ ECO_PATCHES = $(foreach change,$(ECO_CHANGES),eco/$(change).patch)
 
 .PHONY: patched-rtl eco-alloc-guard eco-retire-limit eco-a1 eco-xor eco-xor-selftest
 .PRECIOUS: $(ECO_DIR)/%/inputs.sha256 $(ECO_DIR)/%/rtl/inputs.sha256 $(ECO_DIR)/%/rtl/rob.sv \
-	$(ECO_DIR)/%/gds_inputs.sha256
+	$(ECO_DIR)/%/gds_inputs.sha256 $(ECO_DIR)/%/$(DESIGN).def $(ECO_DIR)/%/$(DESIGN).v
 
 # $(call patch_rtl,FOLDER,PATCHES)
 # The folder keeps its digest, so that the copy is made again only when

@@ -56,7 +56,11 @@ def main():
         return 1
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text(stripped)
+    # Written beside the view and renamed over it, since a sign-off run of the
+    # other revision may be reading it.
+    partial = output.with_name(output.name + ".partial")
+    partial.write_text(stripped)
+    partial.replace(output)
     print(f"{output}: {removed} internal power groups left out")
     return 0
 
