@@ -719,7 +719,7 @@
      ring_write(0, 32'h0000_000F);
      ring_write(3, 32'hFFFF_FF85);
      ring_read(3, value);
-@@ -2389,6 +2433,336 @@
+@@ -2389,6 +2433,362 @@
      finish_run();
    endtask
  
@@ -908,6 +908,32 @@
 +    release_thread(3);
 +    wait_idle(800);
 +
++    // one enabled thread takes the whole pool
++    // The guard keeps no reserve for disabled threads, so the held count
++    // reaches 64 and its top bit shows in the THREAD register.
++    for (int t = 0; t < THREADS; t++) begin
++      logic [31:0] value;
++      set_control(0, 4'(1 << t));
++      ring_write(1 + t, CHUNKS);
++      ring_settle();
++      hold_mask[t] = 1'b1;
++      stream_thread = t;
++      wait_unready(t, 30, 400);
++      stream_thread = -1;
++      check(model.chunks_held(t) == CHUNKS, $sformatf("thread %0d alone holds %0d chunks once its offer falls", t, model.chunks_held(t)));
++      repeat (16) @(posedge clk_ring);
++      ring_read(9 + t, value);
++      check(value[6:0] == model.chunks_held(t) && value[6:0] == CHUNKS && value[24],
++            $sformatf("THREAD%0d reads %h while the thread alone holds every chunk", t, value));
++      ring_read(8, value);
++      check(value[6:0] == 0, $sformatf("FREE reads %0d while thread %0d alone holds every chunk", value[6:0], t));
++      check(disp_ready === 4'h0, $sformatf("disp_ready is %b with thread %0d holding every chunk", disp_ready, t));
++      release_thread(t);
++      wait_idle(400);
++    end
++    set_control(0, 4'hF);
++    ring_settle();
++
 +    pinned = 0;
 +    for (int serial = first_serial; serial <= ring.latest_serial(); serial++)
 +      if (model.arrival_cycle.exists(serial))
@@ -1056,7 +1082,7 @@
    // TEST: RANDOM
  
    task automatic test_random();
-@@ -2523,6 +2897,14 @@
+@@ -2523,6 +2923,14 @@
          watchdog_cycles = 12000;
          test_random();
        end
