@@ -131,3 +131,14 @@ eco-xor-selftest:
 	[ "$$(grep -c '^FAIL ' $$log)" -eq 1 ] || { cat $$log; echo "xor_frozen.py failed for a fault that was not planted"; exit 1; }; \
 	rm -f $(ECO_XOR_TEST_DIR)/moved_m1.gds; \
 	echo "xor_frozen.py rejects the moved M1 shape as expected"
+
+# PICTURE OF THE CHANGES
+# The spares that each change used and the wires of the nets it touched,
+# over the A1 die.
+.PHONY: picture-a1
+picture-a1: $(ECO_DIR)/a1/changes.png
+
+$(ECO_DIR)/a1/changes.png: $(ECO_DIR)/a1/$(DESIGN).def flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --def $< $(addprefix --lef ,$(LEF_FILES)) \
+	  --report $(ECO_DIR)/alloc_guard/reports/eco.rpt --report $(ECO_DIR)/a1/reports/eco.rpt \
+	  --label "allocation guard" --label "retire limit" --output $@
