@@ -147,6 +147,12 @@ at the ports. Placement, cells, the front-end layers and M1 are those of A0,
 so the two revisions share the same LEF, pins and supply; their netlists,
 SPEF, Liberty and GDS differ.
 
+The changes use 38 of the 560 spare cells, 3 of them flops: all but one lie
+in tile columns 5 to 7 of the 8 x 5 tiles, next to the ring and the dispatch
+ready logic, and one gate sits in tile (2, 3) beside the retire pick. The
+other spares stay free for a later change (``make picture-a1`` draws the
+used ones and their wires).
+
 Estimates
 ---------
 

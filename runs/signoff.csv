@@ -17,3 +17,21 @@ rob,setup_slack_ns,0.015239
 rob,synth_cells,51754
 rob,timed_endpoints,42812
 rob,wire_length_um,824662
+rob_a1,bench_cycles,1752
+rob_a1,bench_dispatch_rate,8
+rob_a1,bench_retire_rate,8
+rob_a1,bench_steady_end_ns,1405.6
+rob_a1,bench_steady_start_ns,449.8
+rob_a1,cell_area_um2,9200.75
+rob_a1,core_area_um2,23229.1
+rob_a1,die_area_um2,25991.6
+rob_a1,excepted_endpoints,512
+rob_a1,exceptions,14
+rob_a1,hold_slack_ns,0.002748
+rob_a1,max_delays_ns,1.428
+rob_a1,period_ns,0.952
+rob_a1,power_mw,102.491
+rob_a1,setup_slack_ns,0.014922
+rob_a1,synth_cells,69276
+rob_a1,timed_endpoints,42818
+rob_a1,wire_length_um,826576
