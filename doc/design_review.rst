@@ -41,13 +41,15 @@ R7    the respin's retire-limit bit on a spare   high      spare flops on free-r
       or behind a new synchronizer; a gate in              transfer through a holding copy of its  bench's ``test=limit`` (28
       the head loop                                        own (three flops); its gate sits on     CONTROL writes swept across
                                                            the D pin of the ``pick1`` valid flop   the capture window, retire
-                                                                                                   checked against the pick)
+                                                                                                   checked against the pick);
+                                                                                                   A1 sign-off, runs 011, 012
 R8    the allocation guard within 30 gates       high      ``avail_q``, ``empty_q`` and            run 006; the A1 bench's
       reads a free count two edges stale                   ``idle_q`` are named registers beside   ``test=guard`` (0 to 5 free
                                                            the ready logic, kept in synthesis,     chunks with empty enabled
                                                            and ``avail_q`` counts accepted         threads, a thread enabled
                                                            chunks                                  and disabled under load,
-                                                                                                   every offer checked)
+                                                                                                   every offer checked);
+                                                                                                   A1 sign-off, runs 011, 012
 R9    an early macro clock built at SS shrinks   medium    the lead is sized at FF: 60 ps aimed,   hold at FF in each whole
       to 28 ps at FF, below the 50 ps hold                 45 ps at least; hold needs about 20     sign-off run (run 007: lead
                                                            ps of it                                51.0 ps, +33.5 ps into the

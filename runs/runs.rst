@@ -22,6 +22,8 @@ run                                    commit       stage      WNS    TNS       
 ``008_supply_grid.rst``                ``01c7d0b``  sign-off   +24.8  0         +3.6    183       0      IR 1.92% VSS, 1.82% VDD
 ``009_clean_signoff.rst``              ``44785a6``  sign-off   +15.2  0         +2.7    182       0      IR 1.95% VSS, 102.5 mW
 ``010_respin_a1.rst``                  ``4c642fe``  respin     +90.5  0         +59.4   --        0      guard 22 gates, limit 14, XOR empty
+``011_a1_signoff.rst`` (respin)        ``8b9cd89``  respin     +90.5  0         +52.2   --        0      guard 22 gates, limit 16, XOR empty
+``011_a1_signoff.rst``                 ``8b9cd89``  sign-off   +14.9  0         +2.7    --        0      A1: mutants 25 of 30, all else pass
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
