@@ -144,7 +144,14 @@ endef
 
 .PHONY: views-a1 signoff signoff-a0 signoff-a1
 
-signoff: signoff-a0 signoff-a1
+# Both revisions' inputs are built first, in one make, so that the two runs
+# then share no build step and go side by side (each peaks near 22 GB).
+SIGNOFF_INPUTS := final gds macro-power-view eco-alloc-guard eco-retire-limit eco-a1 \
+    patched-rtl bench-a1-sources
+
+signoff:
+	$(MAKE) $(SIGNOFF_INPUTS)
+	$(MAKE) -j2 signoff-a0 signoff-a1
 
 signoff-a0:
 	$(MAKE) final gds macro-power-view
@@ -164,7 +171,7 @@ signoff-a0:
 # changed netlist against its patched RTL, and the A1 bench on the routed
 # netlist.
 signoff-a1:
-	$(MAKE) final gds macro-power-view eco-alloc-guard eco-retire-limit eco-a1 patched-rtl bench-a1-sources
+	$(MAKE) $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	$(call signoff_run,signoff/$(DESIGN)_a1.toml,$(DESIGN)_a1) \
 	for target in eco-xor equiv-alloc-guard equiv-retire-limit equiv-a1; do \
