@@ -52,7 +52,8 @@ equiv: $(EQUIV_DIR)/in/reference.v $(NETLIST)
 # folder of its own. The stages of the base synthesis do not lead to a
 # patched reference, and without them the search found no relation between
 # the registers (exit 2), so each proof first synthesizes its patched RTL
-# and takes those stages as hints.
+# and takes those stages as hints, from the high build alone, the build that
+# A0 kept (tools/synth.tcl, SYNTH_ONE_BUILD).
 #
 # Unused spare cells stay in the netlist, unpaired. A free spare gate has
 # its inputs on tie cells and its output open. A free spare flop has its D
@@ -68,7 +69,7 @@ EQUIV_ECO_DIR = $(ECO_DIR)/equiv
 # the name of its register (tools/spare_flop_names.py).
 # $(call equiv_eco,NAME,RTL FOLDER,NETLIST)
 define equiv_eco
-+$(MAKE) --no-print-directory synth SYNTH_DIR=$(EQUIV_ECO_DIR)/synth/$(1) \
++$(MAKE) --no-print-directory synth SYNTH_DIR=$(EQUIV_ECO_DIR)/synth/$(1) SYNTH_ONE_BUILD=1 \
     RTL_FILES="$(addprefix $(2)/,$(notdir $(RTL_FILES)))"
 python3 tools/spare_flop_names.py --netlist $(3) --reference $(EQUIV_ECO_DIR)/synth/$(1)/rob.v \
     --output $(EQUIV_ECO_DIR)/$(1)_named.v

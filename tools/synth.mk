@@ -13,12 +13,13 @@ SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS)
 
-export SYNTH_DIR SYNTH_SDC SYNTH_LIBS SYNTH_LEFS RTL_FILES CHUNKS
+SYNTH_ONE_BUILD ?= 0
+export SYNTH_DIR SYNTH_SDC SYNTH_LIBS SYNTH_LEFS RTL_FILES CHUNKS SYNTH_ONE_BUILD
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call update_digest,$(SYNTH_INPUTS),echo CHUNKS=$(CHUNKS); gatesyn --version)
+	$(call update_digest,$(SYNTH_INPUTS),echo CHUNKS=$(CHUNKS) SYNTH_ONE_BUILD=$(SYNTH_ONE_BUILD); gatesyn --version)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages

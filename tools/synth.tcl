@@ -41,7 +41,17 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_layout_estimate -figures {derate 0.05}
 
 set out_dir $::env(SYNTH_DIR)
-synthesize -effort high -stages $out_dir/stages
+# SYNTH_ONE_BUILD=1 is for the proofs of the respin changes, which synthesize
+# their patched RTL for its stages alone. At high effort gatesyn also builds
+# at medium and keeps the better (FLOW-047). A0 kept the high build, the
+# retire-limit patch the medium one, whose stages did not lead to the routed
+# netlist: the proof found no relation in 900 s. A dump leaves the further
+# builds out (FLOW-043), so the hint synthesis builds at high alone, as A0's.
+if {[info exists ::env(SYNTH_ONE_BUILD)] && $::env(SYNTH_ONE_BUILD)} {
+    synthesize -effort high -stages $out_dir/stages -dump map=$out_dir/record.tsv
+} else {
+    synthesize -effort high -stages $out_dir/stages
+}
 
 # REPORTS
 report_results > $out_dir/results.txt
