@@ -127,36 +127,68 @@ views-a1: eco-a1
 # then by the project's own scripts. Each step runs even when an earlier one
 # fails, and the failed steps are listed at the end. Only the verdict SIGNOFF
 # PASS counts, since an open item also exits with 0. The time and peak memory
-# of each sign-off run are written beside its report.
+# of each sign-off run are written beside its report, and its verdict into
+# NAME.verdict, which the revision's own checks then read.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv in
 # place of comparing them, for a run whose figures are to be kept.
 SIGNOFF_FLAGS ?=
 
-# $(call signoff_run,CONFIG,NAME): the run, then the verdict into $$failed
+# Each revision's inputs. Every make call refreshes the stage digests, so
+# two makes that build or check in one folder at once collide; only the two
+# sign-off runs, which call no make, go side by side.
+SIGNOFF_A0_INPUTS := final gds macro-power-view
+SIGNOFF_A1_INPUTS := $(SIGNOFF_A0_INPUTS) eco-alloc-guard eco-retire-limit eco-a1 patched-rtl \
+    bench-a1-sources
+
+# $(call signoff_run,CONFIG,NAME): the whole run, its time and its verdict
 define signoff_run
+@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/$(2).verdict
 /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(SIGNOFF_OUT)/$(2).time \
     signoff run $(1) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(2); \
 verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
     $(SIGNOFF_OUT)/$(2)/report.json 2>/dev/null); \
-[ "$$verdict" = PASS ] || failed="$$failed $(2)($${verdict:-no report})"; \
-cat $(SIGNOFF_OUT)/$(2).time;
+echo "$${verdict:-no report}" > $(SIGNOFF_OUT)/$(2).verdict; \
+echo "$(2): $${verdict:-no report}, $$(cat $(SIGNOFF_OUT)/$(2).time)"
 endef
 
-.PHONY: views-a1 signoff signoff-a0 signoff-a1
+# $(call signoff_verdict,NAME): adds NAME to $$failed unless its run passed
+define signoff_verdict
+verdict=$$(cat $(SIGNOFF_OUT)/$(1).verdict 2>/dev/null); \
+[ "$$verdict" = PASS ] || failed="$$failed $(1)($${verdict:-no run})";
+endef
 
-# Both revisions' inputs are built first, in one make, so that the two runs
-# then share no build step and go side by side (each peaks near 22 GB).
-SIGNOFF_INPUTS := final gds macro-power-view eco-alloc-guard eco-retire-limit eco-a1 \
-    patched-rtl bench-a1-sources
+.PHONY: views-a1 signoff signoff-a0 signoff-a1 signoff-run-a0 signoff-run-a1 \
+    signoff-checks-a0 signoff-checks-a1
 
+# Both revisions: their inputs in one make, the two sign-off runs side by
+# side (each peaks near 22 GB), then each revision's own checks in turn.
 signoff:
-	$(MAKE) $(SIGNOFF_INPUTS)
-	$(MAKE) -j2 signoff-a0 signoff-a1
+	$(MAKE) $(SIGNOFF_A1_INPUTS)
+	$(MAKE) -j2 signoff-run-a0 signoff-run-a1
+	@status=0; \
+	$(MAKE) signoff-checks-a0 || status=1; \
+	$(MAKE) signoff-checks-a1 || status=1; \
+	exit $$status
 
 signoff-a0:
-	$(MAKE) final gds macro-power-view
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	$(call signoff_run,signoff/$(DESIGN).toml,$(DESIGN)) \
+	$(MAKE) $(SIGNOFF_A0_INPUTS)
+	$(MAKE) signoff-run-a0
+	$(MAKE) signoff-checks-a0
+
+signoff-a1:
+	$(MAKE) $(SIGNOFF_A1_INPUTS)
+	$(MAKE) signoff-run-a1
+	$(MAKE) signoff-checks-a1
+
+signoff-run-a0:
+	$(call signoff_run,signoff/$(DESIGN).toml,$(DESIGN))
+
+signoff-run-a1:
+	$(call signoff_run,signoff/$(DESIGN)_a1.toml,$(DESIGN)_a1)
+
+signoff-checks-a0:
+	@failed=""; \
+	$(call signoff_verdict,$(DESIGN)) \
 	for target in check-layout check-stage check-final-slack check-routed; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
@@ -170,10 +202,9 @@ signoff-a0:
 # scripts stop past it), the XOR of the frozen layers, the proofs of each
 # changed netlist against its patched RTL, and the A1 bench on the routed
 # netlist.
-signoff-a1:
-	$(MAKE) $(SIGNOFF_INPUTS)
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	$(call signoff_run,signoff/$(DESIGN)_a1.toml,$(DESIGN)_a1) \
+signoff-checks-a1:
+	@failed=""; \
+	$(call signoff_verdict,$(DESIGN)_a1) \
 	for target in eco-xor equiv-alloc-guard equiv-retire-limit equiv-a1; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
