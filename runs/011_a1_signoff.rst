@@ -121,7 +121,8 @@ unread spare registers allowed                         refused: the option needs
 =====================================================  ======================================
 
 None counts as a proof, so ``equiv-retire-limit`` stays in
-``signoff/pending`` with these trials. The netlist differs from A1's, which
+``signoff/pending`` with these trials. (Run 012 found the cause, the
+medium build that the patched synthesis kept, and closed the row.) The netlist differs from A1's, which
 proves in 35 s, only by the guard's 22 gates.
 
 Whole A1 sign-off run

@@ -24,6 +24,8 @@ run                                    commit       stage      WNS    TNS       
 ``010_respin_a1.rst``                  ``4c642fe``  respin     +90.5  0         +59.4   --        0      guard 22 gates, limit 14, XOR empty
 ``011_a1_signoff.rst`` (respin)        ``8b9cd89``  respin     +90.5  0         +52.2   --        0      guard 22 gates, limit 16, XOR empty
 ``011_a1_signoff.rst``                 ``8b9cd89``  sign-off   +14.9  0         +2.7    --        0      A1: mutants 25 of 30, all else pass
+``012_release.rst`` (A0)               ``90b557c``  sign-off   +15.2  0         +2.7    --        0      release: SIGNOFF PASS, 102.5 mW
+``012_release.rst`` (A1)               ``90b557c``  sign-off   +14.9  0         +2.7    --        0      release: SIGNOFF PASS, XOR empty
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
