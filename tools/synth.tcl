@@ -47,11 +47,11 @@ set out_dir $::env(SYNTH_DIR)
 # retire-limit patch the medium one, whose stages did not lead to the routed
 # netlist: the proof found no relation in 900 s. A dump leaves the further
 # builds out (FLOW-043), so the hint synthesis builds at high alone, as A0's.
+set one_build {}
 if {[info exists ::env(SYNTH_ONE_BUILD)] && $::env(SYNTH_ONE_BUILD)} {
-    synthesize -effort high -stages $out_dir/stages -dump map=$out_dir/record.tsv
-} else {
-    synthesize -effort high -stages $out_dir/stages
+    set one_build [list -dump map=$out_dir/record.tsv]
 }
+synthesize -effort high -stages $out_dir/stages {*}$one_build
 
 # REPORTS
 report_results > $out_dir/results.txt
