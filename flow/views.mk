@@ -134,8 +134,7 @@ views-a1: eco-a1
 SIGNOFF_FLAGS ?=
 
 # Each revision's inputs. Every make call refreshes the stage digests, so
-# two makes that build or check in one folder at once collide; only the two
-# sign-off runs, which call no make, go side by side.
+# two makes that build or check in one folder at once collide.
 SIGNOFF_A0_INPUTS := final gds macro-power-view
 SIGNOFF_A1_INPUTS := $(SIGNOFF_A0_INPUTS) eco-alloc-guard eco-retire-limit eco-a1 patched-rtl \
     bench-a1-sources
@@ -160,11 +159,14 @@ endef
 .PHONY: views-a1 signoff signoff-a0 signoff-a1 signoff-run-a0 signoff-run-a1 \
     signoff-checks-a0 signoff-checks-a1
 
-# Both revisions: their inputs in one make, the two sign-off runs side by
-# side (each peaks near 22 GB), then each revision's own checks in turn.
+# Both revisions: their inputs in one make, then the two sign-off runs one
+# after the other, then each revision's own checks in turn. The two runs side
+# by side went past the machine's 47 GB in their early checks, and the
+# out-of-memory killer ended one of them.
 signoff:
 	$(MAKE) $(SIGNOFF_A1_INPUTS)
-	$(MAKE) -j2 signoff-run-a0 signoff-run-a1
+	$(MAKE) signoff-run-a0
+	$(MAKE) signoff-run-a1
 	@status=0; \
 	$(MAKE) signoff-checks-a0 || status=1; \
 	$(MAKE) signoff-checks-a1 || status=1; \
