@@ -27,6 +27,7 @@ include tools/synth.mk
 -include flow/views.mk
 -include eco/eco.mk
 include tools/equiv.mk
+include tools/mutants.mk
 -include tools/sim.mk
 
 clean:
