@@ -127,6 +127,10 @@ synchronizers and the first stage of every synchronizer are off the chains.
 ``scan_en`` also enables every clock gate, and shift is timed at 10 ns on both
 clocks.
 
+Scan mode is covered by the scan shift simulation through every chain of the
+routed netlist (``make scan-shift``), not by the equivalence proof of that
+netlist, which holds ``scan_en`` at 0 and compares the functional mode only.
+
 Spare cells
 -----------
 

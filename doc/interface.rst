@@ -238,7 +238,10 @@ others  --          --    0       read 0, writes ignored
 ======  ==========  ====  ======  ============================================
 
 Writes to read-only registers are ignored. A written enable or quota is in
-force in the core within 10 ring cycles of the edge that takes the write. A
+force in the core within 10 ring cycles of the edge that takes the write. The
+core cycle in which it takes force is not given, and a user must not rely on
+one: the transfer enters the core through a two-flop synchronizer, whose delay
+in silicon varies by a core cycle with the phase of the two clocks. A
 value written while the core is in reset is in force within 20 ring cycles of
 the end of that reset, since the first configuration after the reset may still
 carry the values from before the write. The

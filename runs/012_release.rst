@@ -101,7 +101,9 @@ A0's own checks (both clones): start utilization 62.02%, end 68.36%; SLVT
 0% (0 of 69,276 cells); 40 of 40 spare groups; port registers -17.6 to +17.3
 ps from the mean at SS; flow setup +7.2 ps, hold +4.4 ps; 0 router
 violations; scan shift PASS, 17 chains, 8,712 flops; reset X check passed;
-the routed netlist equal to the RTL (exit 0, 17 s).
+the routed netlist equal to the RTL (exit 0, 17 s) in mode replace, with
+registers free and ``scan_en`` held at 0, on the terms that the README
+gives.
 
 A1's own checks, after both runs:
 
