@@ -70,6 +70,6 @@ ci:
 
 ci-layout: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest \
 	signoff-early final check-stage check-stage-selftest check-final-slack \
-	check-routed check-routed-selftest scan-shift-selftest xcheck-selftest
+	check-routed check-routed-selftest scan-shift-selftest xcheck-selftest gds-digest-selftest
 
 .PHONY: check-slack check-slack-selftest macro-power-view signoff-function signoff-early ci ci-layout

@@ -62,3 +62,15 @@ check-routed-selftest:
 	@$(call reject,check_routing_layers,$(CHECK_ROUTING_LAYERS) --def tests/cases/routing_bad.def, \
 		'signal layers.*ring_sum (signal) on M8' 'M1 wiring.*clknet_leaf_0 leaves its cells' \
 		'supply layers.*VDD has a stripe on M3' 'power layers.*M9 holds scan_en')
+
+# GDS DIGEST
+# Two builds of one layout differ in the dates that the GDS writer stamps on
+# the library and on each cell, so they are compared by a digest that leaves
+# the dates out (GDS_FILES=...).
+.PHONY: gds-digest gds-digest-selftest
+
+gds-digest:
+	python3 -B scripts/gds_digest.py $(GDS_FILES)
+
+gds-digest-selftest:
+	python3 -B scripts/gds_digest.py --selftest
