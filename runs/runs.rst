@@ -26,6 +26,9 @@ run                                    commit       stage      WNS    TNS       
 ``011_a1_signoff.rst``                 ``8b9cd89``  sign-off   +14.9  0         +2.7    --        0      A1: mutants 25 of 30, all else pass
 ``012_release.rst`` (A0)               ``90b557c``  sign-off   +15.2  0         +2.7    --        0      release: SIGNOFF PASS, 102.5 mW
 ``012_release.rst`` (A1)               ``90b557c``  sign-off   +14.9  0         +2.7    --        0      release: SIGNOFF PASS, XOR empty
+``013_mutants_release.rst``            ``e65009a``  bench      --     --        --      --        --     8 survivors: 0 killed, 0 proved
+``013_mutants_release.rst`` (A0)       ``e65009a``  sign-off   +15.2  0         +2.7    --        0      release 1.1: one make, both PASS
+``013_mutants_release.rst`` (A1)       ``e65009a``  sign-off   +14.9  0         +2.7    --        0      release 1.1: 2 h 3 min, 29.4 GB
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
