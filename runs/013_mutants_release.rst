@@ -15,7 +15,10 @@ Both revisions' draws leave the same eight mutants alive (runs 003, 011 and
 cannot be seen, and list it as a weakness of the bench where neither was
 found.
 
-No check at the ports kills any of them. A check inside the block is not
+No check of what the interface specifies at the ports kills any of them
+(90 and 98 change port timing or values that the interface leaves free,
+and for the others we found no port that they change). A check inside the
+block is not
 open to us: sign-off's bench may not reach into the design, and its mutant
 runs simulate a flattened netlist of the RTL, in which the RTL's hierarchy
 does not exist. So the clock-gate edge count that a bench could make
