@@ -18,6 +18,32 @@ $(EQUIV_DIR)/in/reference.v: $(EQUIV_DIR)/reference.sha256
 	gatesyn ref --top rob $(addprefix --lib ,$(SYNTH_LIBS)) -G CHUNKS=$(CHUNKS) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/reference.findings -o $@ $(EQUIV_RTL_FILES)
 
+# $(call equiv_job,GOLDEN,CANDIDATE,MODE KEYS,THREADS,WALL SECONDS): a job
+# file on standard output for two designs in in/, with the golden's boxes.
+# MODE KEYS names a variable of echo commands, one for each key of the mode.
+define equiv_job
+{ echo "input_paths:"; \
+  echo "  - ['in/$(1)', 'in/$(1).boxes']"; \
+  echo "  - ['in/$(2)', 'in/$(1).boxes']"; \
+  echo "verilog_design1_top: 'rob'"; \
+  echo "verilog_design2_top: 'rob'"; \
+  echo "liberty_files: [$$(printf "'%s', " $(SYNTH_LIBS) | sed 's/, $$//')]"; \
+  $($(3)) \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk_core', 'clk_ring']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(4)"; \
+  echo "budget_wall_s: $(5)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; \
+}
+endef
+
+EQUIV_MODE_KEYS = echo "mode: replace";
+
 # The netlist is compared in functional mode, on a copy without scan_out.
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so it runs in the resolved build folder with every input in in/.
@@ -25,24 +51,7 @@ equiv: $(EQUIV_DIR)/in/reference.v $(NETLIST)
 	rm -rf $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/result.txt
 	$(STRIP_SCAN_OUT) $(NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: 'rob'"; \
-	  echo "verilog_design2_top: 'rob'"; \
-	  echo "liberty_files: [$$(printf "'%s', " $(SYNTH_LIBS) | sed 's/, $$//')]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_core', 'clk_ring']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; \
-	} > $(EQUIV_DIR)/job.yaml
+	@$(call equiv_job,reference.v,netlist.v,EQUIV_MODE_KEYS,$(EQUIV_THREADS),$(EQUIV_WALL_S)) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && start=$$(date +%s) && \
 	{ eqcheck --config job.yaml; status=$$?; } && \
 	echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && exit $$status

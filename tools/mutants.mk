@@ -18,6 +18,8 @@ MUTANT_SURVIVORS := 2 5 7 18 90 93 98 102
 MUTANT_KILLED := 3
 MUTANT_THREADS ?= 4
 MUTANT_WALL_S ?= 900
+MUTANT_MODE_KEYS = echo "mode: reset"; echo "reset: {rst_core_n: 0, rst_ring_n: 0}"; echo "reset_cycles: 8"; \
+    echo "unset_registers: coupled"; echo "clock_gates: as_enables";
 
 .PHONY: mutant-proofs mutant-proof-selftest
 
@@ -48,28 +50,7 @@ mutant-proof-%: $(SYNTH_NETLIST) FORCE
 	    > $(MUTANT_DIR)/$*/reference.log 2>&1 || { tail -5 $(MUTANT_DIR)/$*/reference.log; exit 1; }
 	$(STRIP_SCAN_OUT) $(SYNTH_NETLIST) > $(MUTANT_DIR)/$*/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(MUTANT_DIR)/$*/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/mutant.v', 'in/mutant.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/mutant.v.boxes']"; \
-	  echo "verilog_design1_top: 'rob'"; \
-	  echo "verilog_design2_top: 'rob'"; \
-	  echo "liberty_files: [$$(printf "'%s', " $(SYNTH_LIBS) | sed 's/, $$//')]"; \
-	  echo "mode: reset"; \
-	  echo "reset: {rst_core_n: 0, rst_ring_n: 0}"; \
-	  echo "reset_cycles: 8"; \
-	  echo "unset_registers: coupled"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_core', 'clk_ring']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(MUTANT_THREADS)"; \
-	  echo "budget_wall_s: $(MUTANT_WALL_S)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; \
-	} > $(MUTANT_DIR)/$*/job.yaml
+	@$(call equiv_job,mutant.v,netlist.v,MUTANT_MODE_KEYS,$(MUTANT_THREADS),$(MUTANT_WALL_S)) > $(MUTANT_DIR)/$*/job.yaml
 	cd $$(realpath $(MUTANT_DIR)/$*) && start=$$(date +%s) && \
 	{ eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } && \
 	echo "mutant $*: eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt && \
