@@ -16,7 +16,10 @@ foreach corner {SS TT FF} {
 }
 read_liberty $liberty_dir/$macro_master.lib
 
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Cells that no repair may add
+if {[llength $repair_dont_use] > 0} {
+  set_dont_use [get_lib_cells $repair_dont_use]
+}
 
 # MODES AND SCENES
 # Both modes are timed in one session, so that hold is repaired on the scan

@@ -177,7 +177,13 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 edge_pin "scan_in\[$ring_chain\]" 0 [expr {$core_bottom + 1.44}]
 edge_pin "scan_out\[$ring_chain\]" 0 [expr {$core_bottom + 0.48}]
 
-source $flow_dir/pins.tcl
+# A later stepping in the same place of the chip takes every pin from the
+# released layout (PIN_DEF).
+if {[info exists ::env(PIN_DEF)]} {
+  source $flow_dir/pins_from_def.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 
 # TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

@@ -21,16 +21,26 @@ GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 export PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
+# A later revision may bring settings of its own (FLOW_SETTINGS) and take its
+# pins from a released layout (PIN_DEF).
+REVISION_INPUTS = $(FLOW_SETTINGS) $(PIN_DEF)
+ifneq ($(FLOW_SETTINGS),)
+export FLOW_SETTINGS
+endif
+ifneq ($(PIN_DEF),)
+export PIN_DEF
+endif
+
 STAGE_TIMER = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(@D)/runtime.txt
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(FUNC_SDC) tools/pnr.mk flow/stage.tcl \
 	flow/settings.tcl flow/technology.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-	flow/pins.tcl flow/power_grid.tcl
+	flow/pins.tcl flow/pins_from_def.tcl flow/power_grid.tcl $(REVISION_INPUTS)
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(FUNC_SDC) tools/pnr.mk flow/stage.tcl \
 	flow/settings.tcl flow/technology.tcl flow/place.tcl flow/pins.tcl \
-	flow/spare_cells.tcl flow/scan_stitch.tcl
+	flow/spare_cells.tcl flow/scan_stitch.tcl $(REVISION_INPUTS)
 TIMING_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl tools/pnr.mk flow/stage.tcl \
-	flow/settings.tcl flow/corners.tcl flow/reports.tcl
+	flow/settings.tcl flow/corners.tcl flow/reports.tcl $(REVISION_INPUTS)
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/cts.tcl
 ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route.tcl
 FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/finish.tcl

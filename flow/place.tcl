@@ -38,9 +38,12 @@ proc clock_source {net} {
 
 # GLOBAL PLACEMENT
 # A first pass ignores the ports, which then move to the cells that use
-# them, each within its own edge region.
-global_placement -skip_io -density $place_density
-source $flow_dir/pins.tcl
+# them, each within its own edge region. Pins taken from a released layout
+# stay where they are.
+if {![info exists ::env(PIN_DEF)]} {
+  global_placement -skip_io -density $place_density
+  source $flow_dir/pins.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # TIE CELLS

@@ -54,6 +54,8 @@ set band_lead_tolerance 15
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 
 # TIMING REPAIR
+# Repairs add no SLVT cells, so the SLVT share stays what synthesis left.
+set repair_dont_use {*_ASAP7_75t_SL}
 set setup_margin 10
 set hold_margin 10
 # The last hold repair runs on global routes. Detailed routing and sign-off's

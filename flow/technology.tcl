@@ -7,8 +7,10 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $liberty_dir/$macro_master.lib
 
-# Repairs add no SLVT cells, so the SLVT share stays what synthesis left.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Cells that no repair may add
+if {[llength $repair_dont_use] > 0} {
+  set_dont_use [get_lib_cells $repair_dont_use]
+}
 
 # WIRE MODEL
 source $::env(PLATFORM_DIR)/setRC.tcl
