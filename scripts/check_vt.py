@@ -27,8 +27,8 @@ def main():
         return 1
 
     # COUNT
-    # Fill and tap cells are left out, and so are the macros, which have no
-    # threshold of their own. Tie cells count.
+    # Fill, decap and tap cells are left out, and so are the macros, which
+    # have no threshold of their own. Tie, clock-tree and spare cells count.
     counts = Counter()
     left_out = Counter()
     unknown = []
@@ -38,6 +38,8 @@ def main():
             unknown.append(f"{name} ({component['master']} has no LEF)")
             continue
         kind = "macro" if master["class"].startswith("BLOCK") else LEFT_OUT.get(master["class"])
+        if kind == "fill" and component["master"].startswith("DECAP"):
+            kind = "decap"
         if kind:
             left_out[kind] += 1
             continue
@@ -56,7 +58,8 @@ def main():
     share = 100 * counts["SLVT"] / total
     results.report(share <= arguments.limit, "SLVT share",
                    f"{share:.2f}% ({counts['SLVT']} of {total} cells; RVT {counts['RVT']}, LVT {counts['LVT']}),"
-                   f" limit {arguments.limit:g}%; left out: {left_out['fill']} fill, {left_out['tap']} tap,"
+                   f" limit {arguments.limit:g}%; left out: {left_out['fill']} fill, {left_out['decap']} decap,"
+                   f" {left_out['tap']} tap,"
                    f" {left_out['macro']} macros")
 
     print(f"{results.failures} checks failed" if results.failures else "threshold checks passed")

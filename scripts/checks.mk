@@ -52,7 +52,7 @@ check-routed-selftest:
 	@mkdir -p $(CHECKS_DIR)/selftest
 	@$(call reject,check_utilization,$(CHECK_UTILIZATION) --floorplan tests/cases/utilization_bad.def \
 		--final tests/cases/utilization_bad.def,'start utilization: 61.08%')
-	@$(call reject,check_vt,$(CHECK_VT) --def tests/cases/vt_bad.def,'SLVT share: 40.00%')
+	@$(call reject,check_vt,$(CHECK_VT) --def tests/cases/vt_bad.def,'SLVT share: 40.00%.*2 decap')
 	@$(call reject,check_spares,$(CHECK_SPARES) --def tests/cases/spares_bad.def, \
 		'spare tiles.*none in 2_0' 'spare contents.*spare_1_0 has 11 gates and no MAJ' \
 		'spare placement.*spare_0_0_invx2_11 lies outside' 'spare clocks.*behind the clock gate u_core.gate' \

@@ -5,7 +5,7 @@ DESIGN rob ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 5000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 300 BY 1 STEP 54 0 ;
-COMPONENTS 14 ;
+COMPONENTS 16 ;
     - u_retire.head_sel NAND2x1_ASAP7_75t_SL + PLACED ( 1188 1080 ) N ;
     - u_retire.head_next AOI22x1_ASAP7_75t_SL + PLACED ( 1512 1080 ) N ;
     - u_retire.count_sum NAND2x1_ASAP7_75t_R + PLACED ( 2052 1080 ) N ;
@@ -20,5 +20,7 @@ COMPONENTS 14 ;
     - FILLER_4 FILLER_ASAP7_75t_L + PLACED ( 4698 1080 ) N ;
     - FILLER_5 FILLER_ASAP7_75t_L + PLACED ( 4806 1080 ) N ;
     - FILLER_6 FILLERxp5_ASAP7_75t_R + PLACED ( 4914 1080 ) N ;
+    - DECAP_0 DECAPx1_ASAP7_75t_SL + PLACED ( 5022 1080 ) N ;
+    - DECAP_1 DECAPx1_ASAP7_75t_SL + PLACED ( 5238 1080 ) N ;
 END COMPONENTS
 END DESIGN
