@@ -152,3 +152,58 @@ bench-a1-selftest: $(BENCH_A1_FILES)
 	        echo "A1 bench: the $$test run failed on the base RTL, but not on '$$rule', see $$log"; exit 1; fi; \
 	    echo "A1 bench rejects the base RTL in the $$test run: $$(grep -m 1 "^ERROR.*$$rule" $$log)"; \
 	done
+
+# B0 RING PHASES
+# Each half period is rounded to 1 ps, so 0.833 ns runs as 0.834 ns and a ring
+# edge moves 4 ps a ring cycle against the core clock. The reset and crossing
+# runs are repeated at the ends of the 1% window that the simulator runs
+# exactly: 0.840 ns (40 ps a ring cycle) and 0.826 ns (44 ps). A period such
+# as 0.841 ns would run as 0.842 ns, outside the window.
+BENCH_B0_RUNS ?= core_reset ring_reset crossing ring
+BENCH_B0_PERIODS ?= 0.840 0.826
+BENCH_B0_DIR = $(BENCH_A1_DIR)/b0_phases
+RING_PHASES = python3 -B scripts/ring_phases.py --bench $(BENCH_A1_DIR)/tb/rob_tb.sv --precision-ps 1
+
+.PHONY: bench-b0-phases bench-b0-phases-selftest
+
+# $(call bench_b0_logs,FOLDER,PERIODS)
+bench_b0_logs = $(foreach period,$(2),$(foreach run,$(BENCH_B0_RUNS),$(1)/$(run).$(period).log))
+
+# $(call bench_b0_poppy,FOLDER,PERIODS)
+define bench_b0_poppy
+mkdir -p $(1); \
+printf '%s\n' $(SIM_MODELS) $(BENCH_A1_RTL_FILES) $(BENCH_A1_FILES) > $(1)/bench.f; \
+for period in $(2); do \
+    for run in $(BENCH_B0_RUNS); do \
+        test=$${run%.*}; seed=$${run#*.}; [ "$$seed" = "$$run" ] && seed=1; \
+        log=$(1)/$$run.$$period.log; \
+        timeout 900 $(SIMULATE) -f $(1)/bench.f --top rob_tb +test=$$test +seed=$$seed +period_ns=$$period \
+            > $$log 2>&1; \
+        status=$$?; \
+        $(call bench_a1_check,$$run at $$period ns,$$log,$$status); \
+    done; \
+done
+endef
+
+bench-b0-phases: $(ECO_DIR)/rtl/rob.sv $(BENCH_A1_FILES)
+	@failed=""; \
+	$(call bench_b0_poppy,$(BENCH_B0_DIR),$(BENCH_B0_PERIODS)); \
+	$(RING_PHASES) $(call bench_b0_logs,$(BENCH_B0_DIR),$(BENCH_B0_PERIODS)) || failed="$$failed phases"; \
+	if [ -n "$$failed" ]; then echo "B0 bench phases: FAIL ($$failed )"; exit 1; fi; \
+	echo "B0 bench phases: PASS"
+
+# At 0.833 ns the two reset runs end before a 4 ps drift sweeps the core
+# period, while the crossing and ring runs are long enough to sweep it. The
+# runs must pass the bench, so that the phases alone fail the check.
+bench-b0-phases-selftest: $(ECO_DIR)/rtl/rob.sv $(BENCH_A1_FILES)
+	@failed=""; \
+	$(call bench_b0_poppy,$(BENCH_B0_DIR)/selftest,0.833); \
+	if [ -n "$$failed" ]; then echo "B0 bench phases: the 0.833 ns runs failed the bench ($$failed )"; exit 1; fi; \
+	log=$(BENCH_B0_DIR)/selftest/phases.log; \
+	if $(RING_PHASES) $(call bench_b0_logs,$(BENCH_B0_DIR)/selftest,0.833) > $$log 2>&1; then \
+	    echo "ring phase check passed the 0.833 ns runs, see $$log"; exit 1; fi; \
+	named=$$(sed -n 's/^FAIL \([a-z_.]*\) at .*/\1/p' $$log | tr '\n' ' '); \
+	if [ "$$named" != "core_reset ring_reset " ]; then \
+	    echo "ring phase check failed '$$named' at 0.833 ns, expected 'core_reset ring_reset ', see $$log"; exit 1; fi; \
+	grep '^FAIL' $$log | sed 's/^FAIL /    /'; \
+	echo "ring phase check rejects the 0.833 ns runs of core_reset and ring_reset"
