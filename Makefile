@@ -26,6 +26,7 @@ include tools/synth.mk
 -include scripts/checks.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include flow/b0.mk
 include tools/equiv.mk
 include tools/mutants.mk
 -include tools/sim.mk

@@ -21,6 +21,11 @@ if {[llength $repair_dont_use] > 0} {
   set_dont_use [get_lib_cells $repair_dont_use]
 }
 
+# Repair settings that a revision gives in the layout tool's own terms
+if {[info exists ::env(REPAIR_OPTIONS)] && [ord::get_db_block] ne "NULL"} {
+  set_opt_config {*}$::env(REPAIR_OPTIONS)
+}
+
 # MODES AND SCENES
 # Both modes are timed in one session, so that hold is repaired on the scan
 # shift paths as well. The typical scene serves the clock slew report only.

@@ -1,0 +1,93 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/stage.tcl
+
+# DESIGN
+set ::clock_tree_built 1
+read_db $::env(INPUT_DB)
+source $flow_dir/corners.tcl
+source $flow_dir/reports.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Hold is judged on the routed wires, which the global routes of the last
+# repair only estimated.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/routed.spef
+read_spef $results/routed.spef
+stage_reports $reports
+file rename -force $reports/timing.rpt $reports/timing_before.rpt
+
+# HOLD REPAIR
+# Cells that stand keep their places: only the new delay cells are legalized.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+dict for {name status} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $status eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING
+# Every net of a new cell loses its wire, and is routed again with the rest.
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# SAVE
+# Extraction drops the router's patches from the database in memory, so the
+# database and the DEF are written first.
+write_db $results/$design.odb
+write_def $results/$design.def
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/repaired.spef
+read_spef $results/repaired.spef
+stage_reports $reports
+
+proc markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set summary [open $reports/hold_repair.rpt w]
+puts $summary "delay cells added       [llength $added]"
+puts $summary "nets routed again       [dict size $touched]"
+puts $summary "router DRC violations   [markers $reports/drc.rpt]"
+close $summary
