@@ -640,3 +640,70 @@ stages of the crossing synchronizers stay plain and off the chains. With the
 80 spare flops, the 16 core chains hold 531 or 532 flops each and the ring
 chain 207. ASAP7's scan flop has only an inverted output, so every flop
 inverts the shifted data once.
+
+Stepping B0
+-----------
+
+B0 is A1's function, with both respin changes in its RTL, laid out again for a
+core clock of 1.2 GHz. It takes A0's place in the chip, with A0's outline,
+pins, ports, modes and scan chains. This document holds for B0 except where
+this section says otherwise.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` has a period of 0.833 ns, with 30 ps of setup and 8 ps of hold
+uncertainty. ``clk_ring`` keeps its 5 ns period and scan shift its 10 ns.
+
+Every port keeps A0's share of its period, so the core budgets shrink with the
+period. As for A0, the figures are at SS, after the setup uncertainty and a
+setup of about 25 ps. Figures are rounded to whole picoseconds, a half upward
+(0.45 x 833 = 374.85 ps gives 375 ps).
+
+===============  ============  ===========================================
+port             delay         internal path left
+===============  ============  ===========================================
+``disp_`` in     45%, 375 ps   833 - 375 - 30 - 25 = 403 ps
+``disp_`` out    45%, 375 ps   833 - 375 - 30 = 428 ps from the edge
+``cmpl_`` in     50%, 417 ps   833 - 417 - 30 - 25 = 361 ps
+``ret_`` out     45%, 375 ps   428 ps
+``rcv_`` out     45%, 375 ps   428 ps
+``pc_`` in       40%, 333 ps   833 - 333 - 30 - 25 = 445 ps
+``pc_`` out      45%, 375 ps   428 ps
+``mp_`` in       65%, 541 ps   833 - 541 - 30 - 25 = 237 ps
+``flush_`` out   65%, 541 ps   833 - 541 - 30 = 262 ps from the edge
+``ring_``        40%           unchanged, on the 5 ns ring period
+===============  ============  ===========================================
+
+The mispredict and flush paths lose 41 ps each against A0, so their capture
+and broadcast flops stay beside the south pins. Register-to-register paths lose
+119 ps. The head advance loop has 833 - 30 - 45 - 25 = 733 ps, about 700 ps
+after the 5% derate.
+
+The reset nets are bounded to half a core period (417 ps), so a clear still
+starts at the third edge of its clock after the reset is asserted. Every path
+between ``clk_ring`` and ``clk_core``, in either direction, is bounded to one
+core period (833 ps). These paths end on a synchronizer or on a held word that
+is captured two edges after its request, so the bound leaves a whole cycle
+spare at the faster clock too.
+
+No cycle count changes. The head advance is still one loop in one cycle, and a
+mispredict report still leaves as a flush broadcast three cycles after it
+arrives, as described above. The interface gives its reset and configuration
+bounds in ring cycles. The ring period is unchanged and the core's part of
+each handshake only becomes shorter, so those bounds hold at 1.2 GHz.
+
+Power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR-drop limit counts 2.5 mW for each active macro at 1.05 GHz. A macro's
+power follows its clock, so B0 counts 2.5 x 1.2 / 1.05 = 2.857 mW, rounded to
+2.86 mW. The 28 macros then draw 80.08 mW (114.4 mA at 0.7 V) on top of the
+cells, against 70 mW on A0. The static drop must still stay within 3% of each
+rail, computed from the same bump array.
+
+B0 may use SLVT cells on paths that LVT cannot close. SLVT must stay at or
+below 28% of the standard cells that the check of the routed layout counts.
+That check counts logic, clock-tree, tie and spare cells. It leaves out fill,
+decap and tap cells, and the macros, which have no threshold voltage of their
+own.
