@@ -5,17 +5,18 @@ NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 3600
+EQUIV_LIBS ?= $(SYNTH_LIBS)
 
 # Takes scan_out off the port list of the top and leaves it as a wire.
 STRIP_SCAN_OUT := perl -0pe 's{(module\s+rob\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail"}se; s/\boutput(\s*\[16:0\]\s*scan_out\s*;)/wire$$1/'
 
 $(EQUIV_DIR)/reference.sha256: FORCE
-	$(call update_digest,$(EQUIV_RTL_FILES) $(SYNTH_LIBS),echo CHUNKS=$(CHUNKS); gatesyn --version)
+	$(call update_digest,$(EQUIV_RTL_FILES) $(EQUIV_LIBS),echo CHUNKS=$(CHUNKS); gatesyn --version)
 
 # The reference leaves out scan_out, which scan insertion rewires.
 $(EQUIV_DIR)/in/reference.v: $(EQUIV_DIR)/reference.sha256
 	@mkdir -p $(@D)
-	gatesyn ref --top rob $(addprefix --lib ,$(SYNTH_LIBS)) -G CHUNKS=$(CHUNKS) \
+	gatesyn ref --top rob $(addprefix --lib ,$(EQUIV_LIBS)) -G CHUNKS=$(CHUNKS) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/reference.findings -o $@ $(EQUIV_RTL_FILES)
 
 # $(call equiv_job,GOLDEN,CANDIDATE,MODE KEYS,THREADS,WALL SECONDS): a job
@@ -27,7 +28,7 @@ define equiv_job
   echo "  - ['in/$(2)', 'in/$(1).boxes']"; \
   echo "verilog_design1_top: 'rob'"; \
   echo "verilog_design2_top: 'rob'"; \
-  echo "liberty_files: [$$(printf "'%s', " $(SYNTH_LIBS) | sed 's/, $$//')]"; \
+  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]"; \
   $($(3)) \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
