@@ -36,6 +36,7 @@ clean:
 
 # CHECKS
 SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG := signoff/rob.toml
 
 check-slack: $(BUILD)/place/rob.def
 	python3 scripts/check_slack.py --stage place --setup $(BUILD)/place/reports/setup.rpt --hold $(BUILD)/place/reports/hold.rpt
@@ -49,25 +50,26 @@ check-slack-selftest:
 
 # The sign-off configuration reads the macro's view without its clock-edge
 # energy, written afresh for every run.
-MACRO_POWER_VIEW := $(BUILD)/macro/fakeregfile_64x64.lib
+MACRO_POWER_VIEW := build/rob/macro/fakeregfile_64x64.lib
 
 macro-power-view:
 	python3 scripts/macro_power_view.py --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 	  --output $(MACRO_POWER_VIEW)
 
 signoff-function: macro-power-view
-	signoff run signoff/rob.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(BUILD)/place/rob.def macro-power-view
-	signoff run signoff/rob.toml --early $(BUILD)/place/rob.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/rob.def --out $(SIGNOFF_OUT)/early
 
 # The test command of the README, run by CI on every landing. The flow runs
 # through detailed routing beside the bench, and the routed netlist is then
-# simulated and proved equal to the RTL.
+# simulated and proved equal to the RTL, for A0 and then for B0.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-layout
 	$(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/final/final.v
+	$(MAKE) b0-ci
 
 ci-layout: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest \
 	signoff-early final check-stage check-stage-selftest check-final-slack \

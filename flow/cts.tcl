@@ -192,6 +192,30 @@ set_dont_touch [get_cells clock_delay_*]
 set_dont_touch [get_nets clock_delay_*]
 detailed_placement
 
+# LATE CLOCK GATES
+# A gate high in the tree whose enable comes from a port takes its clock
+# through delay buffers of its own (gate_clock_delays: gate and stages), so
+# that the enable has that much longer and the gate's registers move that
+# much later, still near the mean arrival.
+set gate_index 0
+foreach {gate stages} $gate_clock_delays {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $gate/CLK] \
+      -buffer_name gate_clock_delay_${gate_index}_$stage -net_name gate_clock_delay_net_${gate_index}_$stage
+  }
+  incr gate_index
+}
+if {$gate_index > 0} {
+  set_dont_touch [get_cells gate_clock_delay_*]
+  set_dont_touch [get_nets gate_clock_delay_*]
+  detailed_placement
+}
+
+# SCAN CHAINS BY CLOCK LEAF
+if {$restitch_by_leaf} {
+  source $flow_dir/scan_restitch.tcl
+}
+
 # SCAN ENABLE TREE
 # scan_en is a constant in both modes, so the timer gives its nets no slew
 # and every repair passes them by. Its tree is repaired here with the

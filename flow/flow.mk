@@ -41,27 +41,27 @@ PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(FUNC_SDC) tools/pnr.mk flow/stag
 	flow/spare_cells.tcl flow/scan_stitch.tcl $(REVISION_INPUTS)
 TIMING_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl tools/pnr.mk flow/stage.tcl \
 	flow/settings.tcl flow/corners.tcl flow/reports.tcl $(REVISION_INPUTS)
-CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/cts.tcl
+CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/cts.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route.tcl
-# A revision may repair hold once more on its extracted routed wires
-# (ROUTED_HOLD=1), in a stage between routing and the final one.
-ROUTED_HOLD ?= 0
-HOLD_DIR = $(BUILD_DIR)/hold
-FINAL_SOURCE_DIR = $(if $(filter 1,$(ROUTED_HOLD)),$(HOLD_DIR),$(ROUTE_DIR))
-HOLD_INPUTS = $(ROUTE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route_hold.tcl
+# A revision may repair setup and hold once more on its extracted routed
+# wires (ROUTED_REPAIR=1), in a stage between routing and the final one.
+ROUTED_REPAIR ?= 0
+REPAIR_DIR = $(BUILD_DIR)/repair
+FINAL_SOURCE_DIR = $(if $(filter 1,$(ROUTED_REPAIR)),$(REPAIR_DIR),$(ROUTE_DIR))
+REPAIR_INPUTS = $(ROUTE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/route_repair.tcl
 FINAL_INPUTS = $(FINAL_SOURCE_DIR)/$(DESIGN).def $(TIMING_INPUTS) flow/finish.tcl
 GDS_INPUTS = $(FINAL_DIR)/final.def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(LEF_FILES) $(GDS_FILES)
 PICTURE_INPUTS = $(FINAL_DIR)/final.def flow/picture.py $(LEF_FILES)
 
-.PHONY: floorplan place cts route hold final gds picture check-layout check-layout-selftest \
+.PHONY: floorplan place cts route repair final gds picture check-layout check-layout-selftest \
 	check-stage check-stage-selftest check-final-slack
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
 place: $(PLACE_DIR)/$(DESIGN).def
 cts: $(CTS_DIR)/$(DESIGN).def
 route: $(ROUTE_DIR)/$(DESIGN).def
-hold: $(HOLD_DIR)/$(DESIGN).def
+repair: $(REPAIR_DIR)/$(DESIGN).def
 final: $(FINAL_DIR)/final.def
 gds: $(FINAL_DIR)/final.gds
 picture: $(PICTURE_DIR)/$(DESIGN).png
@@ -79,8 +79,8 @@ $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call update_digest,$(ROUTE_INPUTS),$(PNR_VERSION))
 
-$(HOLD_DIR)/inputs.sha256: $(HOLD_INPUTS) FORCE
-	$(call update_digest,$(HOLD_INPUTS),$(PNR_VERSION))
+$(REPAIR_DIR)/inputs.sha256: $(REPAIR_INPUTS) FORCE
+	$(call update_digest,$(REPAIR_INPUTS),$(PNR_VERSION))
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call update_digest,$(FINAL_INPUTS),$(PNR_VERSION))
@@ -118,11 +118,11 @@ $(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
 	$(STAGE_TIMER) $(call pnr_run,flow/route.tcl,$(@D)/route.log)
 	@cat $(@D)/reports/timing.rpt $(@D)/reports/route.rpt
 
-$(HOLD_DIR)/$(DESIGN).def: $(HOLD_DIR)/inputs.sha256
+$(REPAIR_DIR)/$(DESIGN).def: $(REPAIR_DIR)/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb \
-	$(STAGE_TIMER) $(call pnr_run,flow/route_hold.tcl,$(@D)/hold.log)
-	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/hold_repair.rpt
+	$(STAGE_TIMER) $(call pnr_run,flow/route_repair.tcl,$(@D)/repair.log)
+	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/repair.rpt
 
 $(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.sha256
 	rm -f $@
@@ -165,7 +165,7 @@ check-layout-selftest:
 
 # ROUTED STAGE CHECKS
 STAGE_LOGS = $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log $(CTS_DIR)/cts.log \
-	$(ROUTE_DIR)/route.log $(if $(filter 1,$(ROUTED_HOLD)),$(HOLD_DIR)/hold.log) $(FINAL_DIR)/finish.log
+	$(ROUTE_DIR)/route.log $(if $(filter 1,$(ROUTED_REPAIR)),$(REPAIR_DIR)/repair.log) $(FINAL_DIR)/finish.log
 CHECK_STAGE = python3 scripts/check_stage.py --messages tools/stage_messages.txt
 
 check-stage: $(FINAL_DIR)/final.def

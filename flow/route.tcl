@@ -53,10 +53,7 @@ estimate_parasitics -global_routing
 write_db $results/${design}_global.odb
 
 # Detailed routing takes most of the run, so a layout that misses setup by
-# more than the limit stops here for its paths to be read. Detailed routes
-# have come out 20 to 45 ps better in setup than the global ones, so a miss
-# of up to 30 ps is routed.
-set global_route_slack_limit 30
+# more than the limit (settings.tcl) stops here for its paths to be read.
 set global_setup [worst_slack -max]
 if {$global_setup < -$global_route_slack_limit} {
   stage_reports $reports

@@ -11,25 +11,32 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# Hold is judged on the routed wires, which the global routes of the last
-# repair only estimated.
+# Setup and hold are judged on the routed wires, which the global routes of
+# the last repair only estimated.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/routed.spef
 read_spef $results/routed.spef
 stage_reports $reports
 file rename -force $reports/timing.rpt $reports/timing_before.rpt
 
-# HOLD REPAIR
-# Cells that stand keep their places: only the new delay cells are legalized.
+# REPAIR
+# Setup first, by sizing and buffering, then hold with delay cells. Cells
+# that stand keep their places: only new cells are legalized.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getPlacementStatus]
+  dict set before [$inst getName] [list [$inst getPlacementStatus] [$inst getMaster]]
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
+    lassign [dict get $before [$inst getName]] status master
+    if {$master ne [$inst getMaster]} {
+      lappend resized $inst
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -38,17 +45,18 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-dict for {name status} $before {
+dict for {name state} $before {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && $status eq "PLACED"} {
+  if {$inst ne "NULL" && [lindex $state 0] eq "PLACED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
 # ROUTING
-# Every net of a new cell loses its wire, and is routed again with the rest.
+# Every net of a new or resized cell loses its wire, and is routed again
+# with the rest.
 set touched {}
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -86,8 +94,9 @@ proc markers {file} {
   close $channel
   return $count
 }
-set summary [open $reports/hold_repair.rpt w]
-puts $summary "delay cells added       [llength $added]"
+set summary [open $reports/repair.rpt w]
+puts $summary "cells added             [llength $added]"
+puts $summary "cells resized           [llength $resized]"
 puts $summary "nets routed again       [dict size $touched]"
 puts $summary "router DRC violations   [markers $reports/drc.rpt]"
 close $summary

@@ -39,6 +39,7 @@ set spare_suffix _ASAP7_75t_R
 # SCAN
 set core_chains 16
 set ring_chain 16
+set restitch_by_leaf 0
 
 # PORT BUFFERS
 set port_buffer BUFx4_ASAP7_75t_R
@@ -52,6 +53,7 @@ set macro_branch_buffer BUFx16f_ASAP7_75t_L
 set macro_lead_fast 60
 set band_lead_tolerance 15
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set gate_clock_delays {}
 
 # TIMING REPAIR
 # Repairs add no SLVT cells, so the SLVT share stays what synthesis left.
@@ -62,6 +64,9 @@ set hold_margin 10
 # extraction took 6.4 ps from its margin on short scan hops (run 008: 10 ps
 # asked, +3.6 ps at sign-off), so it asks for that much more.
 set route_hold_margin 16
+# Detailed routes have come out 20 to 45 ps better in setup than the global
+# ones, so a miss of up to this limit on global routes is routed.
+set global_route_slack_limit 30
 set slew_margin 20
 set capacitance_margin 10
 

@@ -138,6 +138,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_A0_INPUTS := final gds macro-power-view
 SIGNOFF_A1_INPUTS := $(SIGNOFF_A0_INPUTS) eco-alloc-guard eco-retire-limit eco-a1 patched-rtl \
     bench-a1-sources
+SIGNOFF_B0_INPUTS := b0-final b0-gds
 
 # $(call signoff_run,CONFIG,NAME): the whole run, its time and its verdict
 define signoff_run
@@ -156,20 +157,23 @@ verdict=$$(cat $(SIGNOFF_OUT)/$(1).verdict 2>/dev/null); \
 [ "$$verdict" = PASS ] || failed="$$failed $(1)($${verdict:-no run})";
 endef
 
-.PHONY: views-a1 signoff signoff-a0 signoff-a1 signoff-run-a0 signoff-run-a1 \
-    signoff-checks-a0 signoff-checks-a1
+.PHONY: views-a1 signoff signoff-a0 signoff-a1 signoff-b0 signoff-run-a0 signoff-run-a1 signoff-run-b0 \
+    signoff-checks-a0 signoff-checks-a1 signoff-checks-b0
 
-# Both revisions: their inputs in one make, then the two sign-off runs one
-# after the other, then each revision's own checks in turn. The two runs side
-# by side went past the machine's 47 GB in their early checks, and the
-# out-of-memory killer ended one of them.
+# Every revision: the inputs of A0 and A1 in one make and B0's after them,
+# then the three sign-off runs one after the other, then each revision's own
+# checks in turn. Two runs side by side went past the machine's 47 GB in
+# their early checks, and the out-of-memory killer ended one of them.
 signoff:
 	$(MAKE) $(SIGNOFF_A1_INPUTS)
+	$(MAKE) $(SIGNOFF_B0_INPUTS)
 	$(MAKE) signoff-run-a0
 	$(MAKE) signoff-run-a1
+	$(MAKE) signoff-run-b0
 	@status=0; \
 	$(MAKE) signoff-checks-a0 || status=1; \
 	$(MAKE) signoff-checks-a1 || status=1; \
+	$(MAKE) signoff-checks-b0 || status=1; \
 	exit $$status
 
 signoff-a0:
@@ -182,11 +186,20 @@ signoff-a1:
 	$(MAKE) signoff-run-a1
 	$(MAKE) signoff-checks-a1
 
+signoff-b0:
+	$(MAKE) $(SIGNOFF_A0_INPUTS) patched-rtl bench-a1-sources
+	$(MAKE) $(SIGNOFF_B0_INPUTS)
+	$(MAKE) signoff-run-b0
+	$(MAKE) signoff-checks-b0
+
 signoff-run-a0:
 	$(call signoff_run,signoff/$(DESIGN).toml,$(DESIGN))
 
 signoff-run-a1:
 	$(call signoff_run,signoff/$(DESIGN)_a1.toml,$(DESIGN)_a1)
+
+signoff-run-b0:
+	$(call signoff_run,signoff/$(DESIGN)_b0.toml,$(DESIGN)_b0)
 
 signoff-checks-a0:
 	@failed=""; \
@@ -215,3 +228,16 @@ signoff-checks-a1:
 	done; \
 	if [ -n "$$failed" ]; then echo "A1 sign-off failed:$$failed"; exit 1; fi; \
 	echo "A1 sign-off passed"
+
+# B0's own checks: the layout and stage checks, the routed-layout checks,
+# the routed netlist's scan shift, reset X check and proof against B0's RTL,
+# and the A1 bench's reset and crossing runs at the two off-ratio periods.
+signoff-checks-b0:
+	@failed=""; \
+	$(call signoff_verdict,$(DESIGN)_b0) \
+	for target in b0-check-layout b0-check-stage b0-check-final-slack b0-check-routed \
+	    b0-scan-shift b0-xcheck b0-equiv bench-b0-phases; do \
+	    $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "B0 sign-off failed:$$failed"; exit 1; fi; \
+	echo "B0 sign-off passed"

@@ -6,9 +6,14 @@ design = "design_b0.json"
 # hours a mode on this block, past the default time-out of one hour.
 patience = 4
 
+# The layout is a variable, so that the drop can also be read on the placed
+# DEF (-D layout=build/rob_b0/place/rob.def --only power,ir).
+[vars]
+layout = "build/rob_b0/final/final.def"
+
 [files]
 synth = "build/rob_b0/synth/rob.v"
-def = "build/rob_b0/final/final.def"
+def = "$layout"
 gds = "build/rob_b0/final/final.gds"
 
 [[macro]]
