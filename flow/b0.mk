@@ -71,6 +71,8 @@ views-b0: b0-views
 # cells' power is estimated on the placed DEF at TT, each macro adds the
 # specification's 2.86 mW, and the grid is fed at the bumps of the sign-off
 # configuration. The DEF is copied first, because the flow may rewrite it.
+# On A0's placement it read 8.4 mV on VSS and 9.6 mV on VDD, where sign-off
+# read 13.6 and 12.8 mV on the routed layout, so it reads low.
 B0_IR_DEF ?= $(B0_BUILD)/place/rob.def
 B0_IR_SDC ?= $(B0_FUNC_SDC)
 B0_IR_CONFIG ?= signoff/rob_b0.toml

@@ -5,7 +5,8 @@
 #
 # Environment: IR_DEF, IR_LEFS, IR_NET, IR_POWER (instances.tsv of a power
 # run), IR_SOURCES (lines "layer x y" in um), IR_GROUP (a group name below or
-# "none"), IR_OUT (result file). With IR_GRID, a grid script, the session
+# "none"), IR_OUT (result file), IR_MACRO_WATTS (each macro's power on top of
+# its view, 2.5 mW unless given). With IR_GRID, a grid script, the session
 # only replaces the drawn grid and writes the DEF to IR_OUT.def, so that a
 # change of the grid can be judged on the placed cells before the flow runs
 # again, with feed points taken from the new straps.
@@ -27,6 +28,7 @@ set groups {
 }
 set supply 0.7
 set macro_watts 0.0025
+if {[info exists env(IR_MACRO_WATTS)]} { set macro_watts $env(IR_MACRO_WATTS) }
 
 foreach lef $env(IR_LEFS) { read_lef $lef }
 read_def $env(IR_DEF)
@@ -57,7 +59,7 @@ foreach net [$block getNets] {
 }
 
 # INSTANCE POWER
-# Each macro draws the specification's 2.5 mW on top of its own view.
+# Each macro draws the specification's power on top of its own view.
 set by_name {}
 foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
 set powered 0
