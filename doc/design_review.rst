@@ -84,3 +84,39 @@ S4    a ring reset asserted just before the      medium    each reset synchroniz
                                                                                                    paths are timed in the
                                                                                                    ``func`` mode
 ====  =========================================  ========  ======================================  ==========================
+
+Review of stepping B0
+---------------------
+
+The stepping B0 (A1's function at 0.833 ns in A0's place) was reviewed in the
+same way against the plan's section on it and its limits.
+
+====  =========================================  ========  ======================================  ==========================
+id    failing case                               severity  fix                                     covered by
+====  =========================================  ========  ======================================  ==========================
+R11   the 5 ns ring period is 6.002 core         high      the reset, crossing and ring runs are   ``make bench-b0-phases``
+      periods, so a ring edge moves only 2 ps              repeated at 0.840 and 0.826 ns, within  (every tenth of the core
+      against the core clock each ring cycle               1% of 0.833 ns, where a ring edge       period reached in each run;
+      (4 ps as the simulator rounds the half               moves 40 and 44 ps a ring cycle         its self-test fails the runs
+      period); a reset or crossing run meets                                                       at 0.833 ns, where the reset
+      the synchronizers at nearly one phase                                                        runs reach 9 and 6 tenths);
+                                                                                                   sign-off's extra benches,
+                                                                                                   which count for coverage
+                                                                                                   and mutants only
+R12   a chip tree still balanced to A0 clocks    high      B0's insertion delay at SS, TT and FF   the insertion table of the
+      the neighbours off B0's mean arrival,                stands beside A0's in the integration   integration notes, from the
+      which B0's own sign-off cannot see                   notes, and B0's Liberty carries it      routed B0 (run 015);
+                                                                                                   ``make views-b0``
+R13   with fill counted, 28% of all cells        medium    the share counts logic, clock-tree,     ``make check-routed`` on B0
+      would allow far more SLVT in the logic               tie and spare cells, and the check      (17.81%); its self-test
+                                                           prints the fill, decap, tap cells and   counts two SLVT decap cells
+                                                           macros that it leaves out               as left out
+R14   A0's margins scaled to 0.833 ns: 240 ps    medium    the specification states B0's budgets   run 014 (worst paths by
+      for a mispredict report, 530 ps into the             in ps, and the plan the figures at      class at the trial); the
+      macros, about 2.2% of drop                           0.833 ns                                drop at placement
+                                                                                                   (``make b0-ir-placed``, run
+                                                                                                   015) and at sign-off
+R15   a ceiling of 160,000 cells lets            --        not taken up: the ceiling bounds        the synthesized count of
+      synthesis reach 240,000, past what the               synthesis and does not steer it, as     every run (52,209 for B0)
+      machine fits in one level                            for A0 and A1
+====  =========================================  ========  ======================================  ==========================

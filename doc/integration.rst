@@ -157,6 +157,60 @@ ready logic, and one gate sits in tile (2, 3) beside the retire pick. The
 other spares stay free for a later change (``make picture-a1`` draws the
 used ones and their wires).
 
+Stepping B0
+-----------
+
+B0 replaces A0 in the chip's floorplan, not in its timing. It runs the core
+at 1.2 GHz (``clk_core`` period 0.833 ns) with A1's function, and it keeps
+everything that the floorplan sees:
+
+- the outline, a die of 195.264 x 133.110 um with the same core;
+- every signal pin, with A0's shape, layer, edge and position (the flow
+  copies them from A0's final DEF, and sign-off's frozen check holds the
+  ports, pin shapes, pin order and outline to that DEF);
+- the M9 supply straps and the bump array of the section on supply;
+- the 28 macros in the same bands, and the modes, scan ports and spares.
+
+The chip must close its timing again with B0's Liberty (``make views-b0``
+writes it at SS, TT and FF, with the LEF, netlist, SPEF, GDS and the SDC of
+each mode), and balance its tree to B0's insertion delay, which is later than
+A0's at every corner:
+
+==========  ===========  ===========  ===========  ===========
+clock       corner       A0           B0           B0 - A0
+==========  ===========  ===========  ===========  ===========
+clk_core    SS           357.8 ps     372.5 ps     +14.7 ps
+clk_core    TT           253.8 ps     265.8 ps     +12.0 ps
+clk_core    FF           197.5 ps     207.9 ps     +10.4 ps
+clk_ring    SS           131.0 ps     144.9 ps     +13.9 ps
+clk_ring    TT           92.8 ps      103.6 ps     +10.8 ps
+clk_ring    FF           71.9 ps      81.3 ps      +9.4 ps
+==========  ===========  ===========  ===========  ===========
+
+These are the mean arrivals at the registers from the clock pin (runs 013 and
+015, ``make check-routed``). A chip tree still balanced to A0 would clock the
+neighbours' registers 10 to 15 ps early against B0's, which costs the block's
+inputs that much setup and its outputs that much hold at the neighbours.
+
+The port budgets keep their shares of the period, so in picoseconds they are:
+
+==========================  ==============  ===============
+interface                   input delay     output delay
+==========================  ==============  ===============
+dispatch (``disp_``)        375 ps          375 ps
+completion (``cmpl_``)      417 ps          --
+retire (``ret_``)           --              375 ps
+recovery (``rcv_``)         --              375 ps
+PC read (``pc_``)           333 ps          375 ps
+mispredict (``mp_``)        541 ps          --
+flush (``flush_``)          --              541 ps
+ring (``ring_``)            2.0 ns          2.0 ns
+==========================  ==============  ===============
+
+The reset nets are bounded to 417 ps, half a core period. Scan keeps its 16
+core chains and its ring chain, 8,715 flops with the spares, shifted at
+10 ns.
+
 Estimates
 ---------
 

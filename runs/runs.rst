@@ -29,6 +29,14 @@ run                                    commit       stage      WNS    TNS       
 ``013_mutants_release.rst``            ``e65009a``  bench      --     --        --      --        --     8 survivors: 0 killed, 0 proved
 ``013_mutants_release.rst`` (A0)       ``e65009a``  sign-off   +15.2  0         +2.7    --        0      release 1.1: one make, both PASS
 ``013_mutants_release.rst`` (A1)       ``e65009a``  sign-off   +14.9  0         +2.7    --        0      release 1.1: 2 h 3 min, 29.4 GB
+``014_b0_trial.rst``                   ``4915290``  tree       -70.1  -3,969.8  +10.0   --        --     B0 at 0.833 ns with A0's settings
+``014_b0_trial.rst`` (global)          ``4915290``  route      -51.1  -6,145.3  +11.5   --        --     stopped before detailed routing
+``015_b0_closure.rst`` (attempt 1)     ``4915290``  route      -45.3  -116.9    +11.6   --        --     SLVT in repair; bundle gate
+``015_b0_closure.rst`` (attempt 2)     ``d9dd6f1``  route      -93.4  -132.7    +15.8   --        --     repair options; xp33 slew
+``015_b0_closure.rst`` (attempt 3)     --           route      -45.0  -99.7     +15.1   319       --     gate delay; lost in rerouting
+``015_b0_closure.rst`` (attempt 4)     --           route      -58.3  -155.6    +9.5    358       --     fewer hold buffers, no gain
+``015_b0_closure.rst`` (attempt 5)     --           repair     +2.4   0         +15.6   --        0      routed repair; fill stopped
+``015_b0_closure.rst``                 ``b80c618``  final      +5.5   0         +16.3   308       0      SLVT 17.81%, 68.5% routed
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
