@@ -15,8 +15,9 @@ B0_SIGNOFF_OUT = $(SIGNOFF_OUT)/b0
 # beside that of synthesis.
 B0_SLVT_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 
+# SYNTH_DIR is exported by the synthesis rules, so it is given again here.
 B0_MAKE = $(MAKE) --no-print-directory REVISION=b0 BUILD=$(B0_BUILD) BUILD_DIR=$(B0_BUILD) \
-	RTL_FILES="$(B0_RTL_FILES)" SYNTH_SDC=$(B0_FUNC_SDC) FUNC_SDC=$(B0_FUNC_SDC) SHIFT_SDC=$(B0_SHIFT_SDC) \
+	SYNTH_DIR=$(B0_BUILD)/synth RTL_FILES="$(B0_RTL_FILES)" SYNTH_SDC=$(B0_FUNC_SDC) FUNC_SDC=$(B0_FUNC_SDC) SHIFT_SDC=$(B0_SHIFT_SDC) \
 	FLOW_SETTINGS=$(B0_SETTINGS) PIN_DEF=$(B0_PIN_DEF) ROUTED_REPAIR=1 CHECKS_DIR=$(B0_BUILD)/checks \
 	SIGNOFF_CONFIG=signoff/rob_b0.toml SIGNOFF_OUT=$(B0_SIGNOFF_OUT) EQUIV_RTL=$(ECO_DIR)/rtl \
 	EQUIV_LIBS="$(SYNTH_LIBS) $(B0_SLVT_LIBS)"
