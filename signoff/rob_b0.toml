@@ -87,8 +87,8 @@ reason = "held in the ring from the request until the acknowledge returns; the c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cfg_hold_retire_one_n"]
-to = ["u_ring.cfg_retire_one_n"]
+from = ["u_ring.cfg_hold_retire_one"]
+to = ["u_ring.cfg_retire_one"]
 reason = "the holding copy of the retire limit loads with cfg_hold and is held in the ring from the request until the acknowledge returns; the core captures it only on the synchronized request"
 
 [[crossing]]
