@@ -211,6 +211,12 @@ The reset nets are bounded to 417 ps, half a core period. Scan keeps its 16
 core chains and its ring chain, 8,715 flops with the spares, shifted at
 10 ns.
 
+At the sustained workload B0 draws 118.3 mW at TT, of which 84.9 mW is the
+28 macros at the 2.86 mW each that the specification counts at 1.2 GHz,
+with 3.8 mW of leakage from 17.8% SLVT cells (run 016). Its static drop is
+2.32% on VSS and 2.29% on VDD with the same bumps, which leaves 0.68% of the
+3% to the chip, against A0's 1.05%.
+
 Estimates
 ---------
 

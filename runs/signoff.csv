@@ -35,3 +35,21 @@ rob_a1,setup_slack_ns,0.014922
 rob_a1,synth_cells,69276
 rob_a1,timed_endpoints,42818
 rob_a1,wire_length_um,826576
+rob_b0,bench_cycles,1761
+rob_b0,bench_dispatch_rate,8
+rob_b0,bench_retire_rate,8
+rob_b0,bench_steady_end_ns,1235.8
+rob_b0,bench_steady_start_ns,399.4
+rob_b0,cell_area_um2,9234.53
+rob_b0,core_area_um2,23229.1
+rob_b0,die_area_um2,25991.6
+rob_b0,excepted_endpoints,512
+rob_b0,exceptions,14
+rob_b0,hold_slack_ns,0.015834
+rob_b0,max_delays_ns,1.2495
+rob_b0,period_ns,0.833
+rob_b0,power_mw,118.327
+rob_b0,setup_slack_ns,0.007072
+rob_b0,synth_cells,52181
+rob_b0,timed_endpoints,42824
+rob_b0,wire_length_um,876506
