@@ -37,6 +37,7 @@ run                                    commit       stage      WNS    TNS       
 ``015_b0_closure.rst`` (attempt 4)     --           route      -58.3  -155.6    +9.5    358       --     fewer hold buffers, no gain
 ``015_b0_closure.rst`` (attempt 5)     --           repair     +2.4   0         +15.6   --        0      routed repair; fill stopped
 ``015_b0_closure.rst``                 ``b80c618``  final      +5.5   0         +16.3   308       0      SLVT 17.81%, 68.5% routed
+``016_b0_signoff.rst``                 ``b80c618``  sign-off   +7.1   0         +15.8   --        0      28 pass, crossing entry fixed
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
