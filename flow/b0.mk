@@ -55,6 +55,7 @@ b0-ci:
 	$(MAKE) b0-xcheck
 	$(MAKE) b0-equiv
 	$(MAKE) bench-b0-phases
+	$(MAKE) bench-b0-phases-selftest
 
 # One make at a time works in B0's folder.
 .PHONY: b0-ci-layout
