@@ -38,6 +38,9 @@ run                                    commit       stage      WNS    TNS       
 ``015_b0_closure.rst`` (attempt 5)     --           repair     +2.4   0         +15.6   --        0      routed repair; fill stopped
 ``015_b0_closure.rst``                 ``b80c618``  final      +5.5   0         +16.3   308       0      SLVT 17.81%, 68.5% routed
 ``016_b0_signoff.rst``                 ``b80c618``  sign-off   +7.1   0         +15.8   --        0      28 pass, crossing entry fixed
+``017_release_2_0.rst`` (A0)           ``fea1ba9``  sign-off   +15.2  0         +2.7    --        0      release 2.0: SIGNOFF PASS
+``017_release_2_0.rst`` (A1)           ``fea1ba9``  sign-off   +14.9  0         +2.7    --        0      release 2.0: SIGNOFF PASS
+``017_release_2_0.rst`` (B0)           ``fea1ba9``  sign-off   +7.1   0         +15.8   --        0      release 2.0: 3 h 28 min, 28.3 GB
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
