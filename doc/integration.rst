@@ -188,9 +188,37 @@ clk_ring    FF           71.9 ps      81.3 ps      +9.4 ps
 ==========  ===========  ===========  ===========  ===========
 
 These are the mean arrivals at the registers from the clock pin (runs 013 and
-015, ``make check-routed``). A chip tree still balanced to A0 would clock the
-neighbours' registers 10 to 15 ps early against B0's, which costs the block's
-inputs that much setup and its outputs that much hold at the neighbours.
+015, ``make check-routed``), timed with the constraints' BUFx4 driver on the
+clock port and their 5% derates. A chip tree still balanced to A0 would clock
+the neighbours' registers 10 to 15 ps early against B0's, which costs the
+block's inputs that much setup and its outputs that much hold at the
+neighbours.
+
+The Liberty views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, against the input slew. They
+are written without the port driver and without the block-wide derates,
+since the chip applies its own, so they read earlier than the table above.
+At a 0 ps input slew they equal the earliest arrival (for ``clk_core`` a
+macro, which leads on purpose) and the latest arrival at a register under
+those constraints. The rising arcs at 0 ps of input slew, and for
+``clk_core`` at SS also at 20 ps, from ``make views`` and ``make views-b0``
+on the release layouts (run 017):
+
+==========  ======  ==================  ==================  ==================
+clock       corner  arc                 A0                  B0
+==========  ======  ==================  ==================  ==================
+clk_core    SS      min, max            144.0, 296.4 ps     146.9, 315.5 ps
+clk_core    SS      min, max at 20 ps   146.7, 301.8 ps     150.7, 320.9 ps
+clk_core    TT      min, max            111.0, 228.0 ps     110.1, 239.7 ps
+clk_core    FF      min, max            89.7, 189.9 ps      88.9, 199.0 ps
+clk_ring    SS      min, max            80.2, 94.8 ps       93.3, 103.2 ps
+clk_ring    TT      min, max            59.9, 72.4 ps       71.2, 79.0 ps
+clk_ring    FF      min, max            48.5, 59.8 ps       58.8, 65.6 ps
+==========  ======  ==================  ==================  ==================
+
+Each view is written in a session that holds only its own corner's
+libraries, so the fast view carries the fast corner's delays: B0's
+clock-to-output arcs start at 203 ps at SS, 144 ps at TT and 110 ps at FF.
 
 The port budgets keep their shares of the period, so in picoseconds they are:
 

@@ -119,3 +119,34 @@ and 016, so B0's flow repeats its layout from the committed files. The GDS
 digests were not taken in this run. The pictures of runs 009, 011 and 015
 (``009_final.png``, ``011_a1_changes.png``, ``015_b0_final.png``) stand
 for it.
+
+Views after the release
+-----------------------
+
+On the machine that replaced the release run's, a checkout of ``fea1ba9``
+(and of ``c7e3c9c``, which adds only records) ran ``make views-b0`` and then
+``make views`` from an empty build, in about 17 minutes and 2 minutes. The
+flows rebuilt the same layouts: A0's synthesized netlist, ``final.def`` and
+``final.v`` and B0's synthesized netlist, ``final.def`` and ``final.v`` have
+the MD5 sums of the table above. ``make gds-digest`` gives ``3d96bad1`` for
+A0's GDS, release 1.1's digest, and ``36b32dd0`` for B0's (356 dated
+records); B0's digest had not been taken before. A1 was not rebuilt on this machine.
+
+B0's Liberty carries its tree: each clock pin has ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs at SS, TT and FF. With 0 ps of input slew,
+``clk_core`` reads 146.9 and 315.5 ps at SS, 110.1 and 239.7 at TT, 88.9 and
+199.0 at FF, against A0's 144.0 and 296.4, 111.0 and 228.0, 89.7 and 189.9.
+A timing session of the routed B0 under the views' constraints (no port
+driver, no block-wide derate), one corner at a time, gives the same figures
+as the earliest arrival (a macro) and the latest register arrival:
+146.9 and 315.5 ps at SS, 110.1 and 239.7 at TT, 88.9 and 199.0 at FF, and
+for ``clk_ring`` 93.3 and 103.2, 71.2 and 79.0, 58.8 and 65.6. With the
+sign-off constraints' BUFx4 port driver and 5% derates the mean register
+arrival of ``clk_core`` is 372.5, 265.8 and 207.9 ps, as in the
+integration notes, against 280.6, 213.2 and 174.9 ps without them. That
+session was run from the shell with the flow's clock report and the views'
+constraints; it is not a make target.
+
+The fast view holds fast delays: over the 1,795 clock-to-output arcs, the
+first table entry runs from 203.2 to 536.9 ps at SS, 143.7 to 390.4 ps at TT
+and 110.2 to 305.1 ps at FF.
