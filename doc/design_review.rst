@@ -106,7 +106,9 @@ R11   the 5 ns ring period is 6.002 core         high      the reset, crossing a
 R12   a chip tree still balanced to A0 clocks    high      B0's insertion delay at SS, TT and FF   the insertion table of the
       the neighbours off B0's mean arrival,                stands beside A0's in the integration   integration notes, from the
       which B0's own sign-off cannot see                   notes, and B0's Liberty carries it      routed B0 (run 015);
-                                                                                                   ``make views-b0``
+                                                                                                   ``make views-b0``: min and
+                                                                                                   max clock-tree arcs at each
+                                                                                                   corner (run 017)
 R13   with fill counted, 28% of all cells        medium    the share counts logic, clock-tree,     ``make check-routed`` on B0
       would allow far more SLVT in the logic               tie and spare cells, and the check      (17.81%); its self-test
                                                            prints the fill, decap, tap cells and   counts two SLVT decap cells
