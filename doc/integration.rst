@@ -198,9 +198,10 @@ The Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, against the input slew. They
 are written without the port driver and without the block-wide derates,
 since the chip applies its own, so they read earlier than the table above.
-At a 0 ps input slew they equal the earliest arrival (for ``clk_core`` a
-macro, which leads on purpose) and the latest arrival at a register under
-those constraints. The rising arcs at 0 ps of input slew, and for
+On B0, a timing session under those constraints found that at a 0 ps
+input slew they equal the earliest arrival (for ``clk_core`` a macro, which
+leads on purpose) and the latest arrival at a register; A0's were not
+compared so. The rising arcs at 0 ps of input slew, and for
 ``clk_core`` at SS also at 20 ps, from ``make views`` and ``make views-b0``
 on the release layouts (run 017):
 
