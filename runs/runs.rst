@@ -41,6 +41,7 @@ run                                    commit       stage      WNS    TNS       
 ``017_release_2_0.rst`` (A0)           ``fea1ba9``  sign-off   +15.2  0         +2.7    --        0      release 2.0: SIGNOFF PASS
 ``017_release_2_0.rst`` (A1)           ``fea1ba9``  sign-off   +14.9  0         +2.7    --        0      release 2.0: SIGNOFF PASS
 ``017_release_2_0.rst`` (B0)           ``fea1ba9``  sign-off   +7.1   0         +15.8   --        0      release 2.0: 3 h 28 min, 28.3 GB
+``018_b0_slack_by_mode.rst``           ``8fe9d66``  slack      +7.1   0         +15.8   --        --     B0 slack, both modes, 3 corners
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
