@@ -130,7 +130,12 @@ flows rebuilt the same layouts: A0's synthesized netlist, ``final.def`` and
 ``final.v`` and B0's synthesized netlist, ``final.def`` and ``final.v`` have
 the MD5 sums of the table above. ``make gds-digest`` gives ``3d96bad1`` for
 A0's GDS, release 1.1's digest, and ``36b32dd0`` for B0's (356 dated
-records); B0's digest had not been taken before. A1 was not rebuilt on this machine.
+records); B0's digest had not been taken before. In a later session on
+the same machine, ``make eco-a1`` on a checkout of ``c8dc334`` (records
+only after ``fea1ba9``) rebuilt A1 from A0's routed database in 55 s: its
+``rob.def`` and ``rob.v`` have the MD5 sums of the table above, and
+``make gds-digest`` gives ``986edd09`` for its GDS (283 dated records),
+release 1.1's digest.
 
 B0's Liberty carries its tree: each clock pin has ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs at SS, TT and FF. With 0 ps of input slew,
