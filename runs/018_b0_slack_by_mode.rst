@@ -54,9 +54,9 @@ shift  FF      +737.3  +15.8   +381.7
 =====  ======  ======  ======  ========
 
 Output setup is +98.0 ps at SS in func and +5,614.5 ps in shift, output
-hold +45.3 ps at FF in both modes. The worst hold in each mode is the same
-path, since shift's clocks and constraints differ from func's only in
-period and in the scan enable's case, and scan hops are timed in both.
+hold +45.3 ps at FF in both modes. At each corner the worst hold is the
+same path in both modes, a scan hop, which both modes time; the two modes'
+constraints were not compared in this run.
 Sign-off's figure ``setup_slack_shift_SS_ns`` (0.34182) is the smaller of
 setup and recovery. The figures of run 016 (setup +7.1 ps at SS, hold
 +15.8 ps at FF) are repeated to the digit.
