@@ -51,11 +51,19 @@ b0-scan-shift b0-xcheck b0-equiv: b0-%: $(ECO_DIR)/rtl/rob.sv $(FINAL_DIR)/final
 # A0's layout, whose pins it takes.
 b0-ci:
 	$(MAKE) -j2 --output-sync=target b0-function b0-ci-layout
-	$(MAKE) b0-scan-shift
-	$(MAKE) b0-xcheck
-	$(MAKE) b0-equiv
-	$(MAKE) bench-b0-phases
-	$(MAKE) bench-b0-phases-selftest
+	$(MAKE) b0-ci-netlist
+
+# The routed netlist's checks and the ring-phase runs, once the layout and
+# the patched RTL stand. The recipe reaches B0's folder alone, so that it can
+# run beside another revision's.
+.PHONY: b0-ci-netlist
+b0-ci-netlist:
+	$(B0_MAKE) $(B0_NETLIST)
+	$(B0_MAKE) scan-shift NETLIST=$(B0_NETLIST)
+	$(B0_MAKE) xcheck NETLIST=$(B0_NETLIST)
+	$(B0_MAKE) equiv NETLIST=$(B0_NETLIST)
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl/rob.sv bench-b0-phases
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl/rob.sv bench-b0-phases-selftest
 
 # One make at a time works in B0's folder.
 .PHONY: b0-ci-layout

@@ -150,6 +150,19 @@ for {set port 0} {$port < 2} {incr port} {
   place_memory [dict get $macros(pc) [expr {2 * $port + 1}]] $right_x $south_row R0
 }
 
+# A revision may keep the global placer out of the PC read channels, so
+# that wires between the cells on either side do not cross over the macros.
+# The blockage is soft, since the channel's taps stand under it.
+if {[info exists pc_channel_blockage] && $pc_channel_blockage} {
+  for {set port 0} {$port < 2} {incr port} {
+    lassign [column_edges $port] left_x right_x
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round(($left_x + $macro_width + $macro_halo) * $dbu)}] [expr {round($south_row * $dbu)}] \
+      [expr {round(($right_x - $macro_halo) * $dbu)}] [expr {round(($south_row + $macro_height) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 # FIXED PINS
 # The core clock enters at the middle of the west edge, the ring clock and
 # reset beside the ring ports. Each scan chain has its ports in its own

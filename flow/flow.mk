@@ -27,6 +27,9 @@ REVISION_INPUTS = $(FLOW_SETTINGS) $(PIN_DEF)
 ifneq ($(FLOW_SETTINGS),)
 export FLOW_SETTINGS
 endif
+# The checks read the same settings as the stages, the revision's last.
+SETTINGS_FILES = flow/settings.tcl $(FLOW_SETTINGS)
+SETTINGS_OPTIONS = $(addprefix --settings ,$(SETTINGS_FILES))
 ifneq ($(PIN_DEF),)
 export PIN_DEF
 endif
@@ -146,7 +149,7 @@ $(PICTURE_DIR)/$(DESIGN).png: $(PICTURE_DIR)/inputs.sha256
 	@cat $(@D)/picture.log
 
 # LAYOUT CHECK
-CHECK_LAYOUT = python3 scripts/check_layout.py --settings flow/settings.tcl \
+CHECK_LAYOUT = python3 scripts/check_layout.py $(SETTINGS_OPTIONS) \
 	$(foreach lef,$(LEF_FILES),--lef $(lef))
 
 check-layout: $(PLACE_DIR)/$(DESIGN).def
@@ -218,3 +221,19 @@ ir-layers: $(FINAL_DIR)/final.def
 	done
 
 .PHONY: ir-layers
+
+# PATH CLASSES
+# The worst path of each class of the plan at SS in the functional mode, on
+# the placed database with ideal clocks or on a later one with its tree
+# (PATH_CLASS_STAGE=cts or route). A design aid for trials.
+PATH_CLASS_STAGE ?= place
+PATH_CLASS_DIR = $(BUILD_DIR)/path_classes/$(PATH_CLASS_STAGE)
+
+path-classes:
+	@mkdir -p $(PATH_CLASS_DIR)
+	STAGE_DIR=$(PATH_CLASS_DIR) INPUT_DB=$(BUILD_DIR)/$(PATH_CLASS_STAGE)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
+	$(if $(filter-out place,$(PATH_CLASS_STAGE)),CLOCK_TREE_BUILT=1) \
+	$(call pnr_run,flow/path_classes.tcl,$(PATH_CLASS_DIR)/path_classes.log)
+	@cat $(PATH_CLASS_DIR)/reports/path_classes.rpt
+
+.PHONY: path-classes

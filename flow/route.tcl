@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $region -layer M6 -adjustment $south_macro_m6_adjustment
   }
 }
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $congestion_iterations
+global_route -verbose -congestion_report_file $reports/congestion.rpt -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/global_route_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/global_route_before_repair.rpt

@@ -10,6 +10,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
 
+# A revision may free faster cells for this last repair alone.
+if {[info exists routed_repair_dont_use]} {
+  unset_dont_use [get_lib_cells $repair_dont_use]
+  set_dont_use [get_lib_cells $routed_repair_dont_use]
+}
+
 # EXTRACTED PARASITICS
 # Setup and hold are judged on the routed wires, which the global routes of
 # the last repair only estimated.

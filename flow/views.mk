@@ -139,6 +139,7 @@ SIGNOFF_A0_INPUTS := final gds macro-power-view
 SIGNOFF_A1_INPUTS := $(SIGNOFF_A0_INPUTS) eco-alloc-guard eco-retire-limit eco-a1 patched-rtl \
     bench-a1-sources
 SIGNOFF_B0_INPUTS := b0-final b0-gds
+SIGNOFF_C0_INPUTS := c0-final c0-gds
 
 # $(call signoff_run,CONFIG,NAME): the whole run, its time and its verdict
 define signoff_run
@@ -157,23 +158,27 @@ verdict=$$(cat $(SIGNOFF_OUT)/$(1).verdict 2>/dev/null); \
 [ "$$verdict" = PASS ] || failed="$$failed $(1)($${verdict:-no run})";
 endef
 
-.PHONY: views-a1 signoff signoff-a0 signoff-a1 signoff-b0 signoff-run-a0 signoff-run-a1 signoff-run-b0 \
-    signoff-checks-a0 signoff-checks-a1 signoff-checks-b0
+.PHONY: views-a1 signoff signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-run-a0 signoff-run-a1 \
+    signoff-run-b0 signoff-run-c0 signoff-checks-a0 signoff-checks-a1 signoff-checks-b0 signoff-checks-c0
 
-# Every revision: the inputs of A0 and A1 in one make and B0's after them,
-# then the three sign-off runs one after the other, then each revision's own
-# checks in turn. Two runs side by side went past the machine's 47 GB in
-# their early checks, and the out-of-memory killer ended one of them.
+# Every revision: the inputs of A0 and A1 in one make, B0's and C0's after
+# them, then the four sign-off runs one after the other, then each
+# revision's own checks in turn. Two runs side by side went past the
+# machine's 47 GB in their early checks, and the out-of-memory killer ended
+# one of them.
 signoff:
 	$(MAKE) $(SIGNOFF_A1_INPUTS)
 	$(MAKE) $(SIGNOFF_B0_INPUTS)
+	$(MAKE) $(SIGNOFF_C0_INPUTS)
 	$(MAKE) signoff-run-a0
 	$(MAKE) signoff-run-a1
 	$(MAKE) signoff-run-b0
+	$(MAKE) signoff-run-c0
 	@status=0; \
 	$(MAKE) signoff-checks-a0 || status=1; \
 	$(MAKE) signoff-checks-a1 || status=1; \
 	$(MAKE) signoff-checks-b0 || status=1; \
+	$(MAKE) signoff-checks-c0 || status=1; \
 	exit $$status
 
 signoff-a0:
@@ -192,6 +197,12 @@ signoff-b0:
 	$(MAKE) signoff-run-b0
 	$(MAKE) signoff-checks-b0
 
+signoff-c0:
+	$(MAKE) $(SIGNOFF_A0_INPUTS) patched-rtl bench-a1-sources
+	$(MAKE) $(SIGNOFF_C0_INPUTS)
+	$(MAKE) signoff-run-c0
+	$(MAKE) signoff-checks-c0
+
 signoff-run-a0:
 	$(call signoff_run,signoff/$(DESIGN).toml,$(DESIGN))
 
@@ -200,6 +211,9 @@ signoff-run-a1:
 
 signoff-run-b0:
 	$(call signoff_run,signoff/$(DESIGN)_b0.toml,$(DESIGN)_b0)
+
+signoff-run-c0:
+	$(call signoff_run,signoff/$(DESIGN)_c0.toml,$(DESIGN)_c0)
 
 signoff-checks-a0:
 	@failed=""; \
@@ -241,3 +255,16 @@ signoff-checks-b0:
 	done; \
 	if [ -n "$$failed" ]; then echo "B0 sign-off failed:$$failed"; exit 1; fi; \
 	echo "B0 sign-off passed"
+
+# C0's own checks: the layout and stage checks, the routed-layout checks
+# (utilization, SLVT, spares, port registers, layers), and the routed
+# netlist's scan shift, reset X check and proof against C0's RTL.
+signoff-checks-c0:
+	@failed=""; \
+	$(call signoff_verdict,$(DESIGN)_c0) \
+	for target in c0-check-layout c0-check-stage c0-check-final-slack c0-check-routed \
+	    c0-scan-shift c0-xcheck c0-equiv; do \
+	    $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "C0 sign-off failed:$$failed"; exit 1; fi; \
+	echo "C0 sign-off passed"

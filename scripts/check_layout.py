@@ -33,21 +33,25 @@ class Results:
 
 # SETTINGS
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings; of several files, a later one replaces or extends an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.split(";#")[0].strip()
-            if not text or text.startswith("#"):
-                continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
-            if not match:
-                raise ParseError(f"{path}:{number}: unparsed setting '{text}'")
-            value = match.group(2)
-            if value.startswith("{"):
-                settings[match.group(1)] = value[1:-1].split()
-            else:
-                settings[match.group(1)] = value
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                text = line.split(";#")[0].strip()
+                if not text or text.startswith("#"):
+                    continue
+                match = re.fullmatch(r"(set|lappend)\s+(\w+)\s+(\{[^{}]*\}|\S+)(\s+\S+)*", text)
+                if not match or (match.group(1) == "set" and match.group(4)):
+                    raise ParseError(f"{path}:{number}: unparsed setting '{text}'")
+                name, value = match.group(2), match.group(3)
+                if match.group(1) == "lappend":
+                    settings[name] = list(settings.get(name, [])) + text.split()[2:]
+                elif value.startswith("{"):
+                    settings[name] = value[1:-1].split()
+                else:
+                    settings[name] = value
     return settings
 
 
@@ -537,7 +541,8 @@ def check_layers(results, settings, placed):
 
 def main():
     parser = argparse.ArgumentParser(description="Check a placed layout against the floorplan and scan plan.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, later files replacing earlier ones")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)

@@ -32,7 +32,8 @@ def read_table(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock arrival at the port registers against the mean.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, later files replacing earlier ones")
     parser.add_argument("--table", action="append", required=True, help="one per corner")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--limit", type=float, default=30.0, help="ps from the mean")

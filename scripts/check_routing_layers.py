@@ -106,7 +106,8 @@ def first(problems):
 
 def main():
     parser = argparse.ArgumentParser(description="Routing layers of signal, clock and supply nets.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, later files replacing earlier ones")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--rail-layers", nargs="+", default=["M1", "M2"])

@@ -134,7 +134,8 @@ def first(problems):
 
 def main():
     parser = argparse.ArgumentParser(description="Spare groups of the routed layout.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, later files replacing earlier ones")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spill", type=float, default=4.0, help="um a cell may stand past a crowded tile")

@@ -39,7 +39,8 @@ def areas(design, masters):
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization of the floorplan and of the routed layout.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, later files replacing earlier ones")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--final", required=True)

@@ -2,12 +2,12 @@
 CHECKS_DIR = build/checks
 CHECK_CORNERS = SS TT FF
 CHECK_LEF = $(foreach lef,$(LEF_FILES),--lef $(lef))
-CHECK_UTILIZATION = python3 -B scripts/check_utilization.py --settings flow/settings.tcl $(CHECK_LEF)
+CHECK_UTILIZATION = python3 -B scripts/check_utilization.py $(SETTINGS_OPTIONS) $(CHECK_LEF)
 CHECK_VT = python3 -B scripts/check_vt.py $(CHECK_LEF) --limit 28
-CHECK_SPARES = python3 -B scripts/check_spares.py --settings flow/settings.tcl $(CHECK_LEF)
-CHECK_PORT_CLOCKS = python3 -B scripts/check_port_clocks.py --settings flow/settings.tcl --limit 30 \
+CHECK_SPARES = python3 -B scripts/check_spares.py $(SETTINGS_OPTIONS) $(CHECK_LEF)
+CHECK_PORT_CLOCKS = python3 -B scripts/check_port_clocks.py $(SETTINGS_OPTIONS) --limit 30 \
 	--corners $(CHECK_CORNERS)
-CHECK_ROUTING_LAYERS = python3 -B scripts/check_routing_layers.py --settings flow/settings.tcl $(CHECK_LEF) \
+CHECK_ROUTING_LAYERS = python3 -B scripts/check_routing_layers.py $(SETTINGS_OPTIONS) $(CHECK_LEF) \
 	--rail-layers M1 M2 --strap-layers M5
 CLOCK_TABLES = $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clocks_$(corner).tsv)
 
@@ -16,7 +16,7 @@ CLOCK_TABLES = $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clocks_$(corner).
 # CLOCK ARRIVALS
 # One timing session for each corner, with that corner's Liberty alone, so
 # that no cell can take its delays from the library of another corner.
-$(CHECKS_DIR)/clocks_%.tsv: $(FINAL_DIR)/final.def flow/clock_report.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC)
+$(CHECKS_DIR)/clocks_%.tsv: $(FINAL_DIR)/final.def flow/clock_report.tcl flow/reports.tcl $(SETTINGS_FILES) $(FUNC_SDC)
 	@mkdir -p $(@D)
 	CORNER=$* INPUT_DB=$(FINAL_DIR)/final.odb SPEF_FILE=$(FINAL_DIR)/final.spef CLOCK_TABLE=$@ \
 	$(call pnr_run,flow/clock_report.tcl,$(@D)/clocks_$*.log)

@@ -8,6 +8,7 @@ the macro twice, so the power run reads this copy. Timing is unchanged.
 """
 
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -56,9 +57,10 @@ def main():
         return 1
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
-    # Written beside the view and renamed over it, since a sign-off run of the
-    # other revision may be reading it.
-    partial = output.with_name(output.name + ".partial")
+    # Written beside the view and renamed over it, since a sign-off run of
+    # another revision may be reading it, and named for the process, since
+    # another revision's make may be writing it too.
+    partial = output.with_name(f"{output.name}.{os.getpid()}.partial")
     partial.write_text(stripped)
     partial.replace(output)
     print(f"{output}: {removed} internal power groups left out")
