@@ -51,6 +51,14 @@ foreach bterm [$block getBTerms] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
+  } elseif {[$net getName] eq [$bterm getName]} {
+    # An output whose net bears the port's name keeps that net on the port's
+    # side, since a DEF reader takes a net of a port's name for the port.
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   } else {
     $bterm connect $inner
     [$buffer findITerm A] connect $net
