@@ -122,3 +122,28 @@ R15   a ceiling of 160,000 cells lets            --        not taken up: the cei
       synthesis reach 240,000, past what the               synthesis and does not steer it, as     every run (52,209 for B0)
       machine fits in one level                            for A0 and A1
 ====  =========================================  ========  ======================================  ==========================
+
+Derivative C0 review
+--------------------
+
+====  =========================================  ========  ======================================  ==========================
+id    failing case                               severity  fix                                     covered by
+====  =========================================  ========  ======================================  ==========================
+R16   the requirements fix the outline at 62%    medium    the 62% and the outline frozen at RTL   C0's floorplan report and
+      utilization and at RTL freeze, so no                 freeze belong to A0, A1 and B0, which   ``make check-routed``
+      smaller die could keep them                          keep them; C0's outline is its own, at  (70.27% at the floorplan,
+                                                           70.2%                                   run 020), beside A0's
+                                                                                                   unchanged 62.0%
+R17   a 175.608 um core leaves a spare-tile      high      the width is held to seven whole tiles  ``make check-routed`` on
+      column 0.608 um wide, under a macro in               of 25 um: 174.960 x 117.180 um, 7 x 5   C0: a group in each of 35
+      two rows and too narrow for a flop in the            tiles                                   tiles (run 020)
+      others
+R18   a fourth flow appended to CI takes it to   medium    C0's part runs after A0's and beside    the CI time with C0,
+      32 to 34 minutes                                     B0's, since it needs only A0's pin      recorded in the README
+                                                           order, and never beside a whole
+                                                           sign-off run
+R19   pins placed afresh on a new floorplan      high      each pin takes its edge, layer and      sign-off's ``frozen``
+      take the pin placer's order, not A0's                order from A0's routed layout and is    check on C0 (ports and
+                                                           spread over the shorter edge on its     pin order against A0's
+                                                           layer's tracks                          final DEF)
+====  =========================================  ========  ======================================  ==========================

@@ -246,6 +246,69 @@ with 3.8 mW of leakage from 17.8% SLVT cells (run 016). Its static drop is
 2.32% on VSS and 2.29% on VDD with the same bumps, which leaves 0.68% of the
 3% to the chip, against A0's 1.05%.
 
+Derivative C0
+-------------
+
+C0 carries A1's function at A0's clock (``clk_core`` period 0.952 ns) in a
+smaller outline for the next die. What the chip sees changes as follows:
+
+- The outline is a die of 183.600 x 125.820 um (23,101 um2) with a core of
+  174.960 x 117.180 um at the same 4.32 um margin, against A0's 195.264 x
+  133.110 um.
+- Every signal pin keeps A0's edge, layer, shape and order along the edge,
+  so each neighbour meets the same sequence of signals. The pins are spread
+  over the shorter edges on their layer's tracks (by 0.9375 on the north and
+  south edges and 0.9414 on the east and west edges, each within 0.44 um of
+  its scaled place), so their positions differ from A0's and are read from
+  C0's LEF. Sign-off's frozen check holds the ports and the pin order to
+  A0's final DEF.
+- The M9 supply straps keep their pitch over the smaller die, and the bump
+  array of the section on supply is laid over it with the block's centre at
+  the same phase. ``signoff/rob_c0.toml`` holds the feed points that
+  ``scripts/bump_sources.py`` writes from C0's DEF.
+- The port budgets, modes, scan ports and chains are A0's, in the same shares
+  of the same period, so the budget table of the section on port budgets
+  holds unchanged. C0's scan chains hold 8,705 flops with the spares.
+
+``make views-c0`` writes C0's GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and the SDC of each mode in ``build/rob_c0/views/``. The tree is later
+than A0's at every corner, by 8 to 9 ps on ``clk_core``:
+
+==========  ======  ===========  ===========  ===========
+clock       corner  A0           C0           C0 - A0
+==========  ======  ===========  ===========  ===========
+clk_core    SS      357.8 ps     365.5 ps     +7.7 ps
+clk_core    TT      253.8 ps     262.4 ps     +8.6 ps
+clk_core    FF      197.5 ps     206.0 ps     +8.5 ps
+clk_ring    SS      131.0 ps     135.1 ps     +4.1 ps
+clk_ring    TT      92.8 ps      95.2 ps      +2.4 ps
+clk_ring    FF      71.9 ps      73.8 ps      +1.9 ps
+==========  ======  ===========  ===========  ===========
+
+These are the mean arrivals at the registers from ``make check-routed``
+(runs 013 and 020), timed as in the table of B0. C0's Liberty carries the
+tree as clock-tree arcs, written as for B0. The rising arcs at 0 ps of input
+slew, and for ``clk_core`` at SS also at 20 ps (``make views-c0`` on the
+layout of run 021):
+
+==========  ======  ==================  ==================
+clock       corner  arc                 C0
+==========  ======  ==================  ==================
+clk_core    SS      min, max            134.9, 312.0 ps
+clk_core    SS      min, max at 20 ps   139.4, 317.2 ps
+clk_core    TT      min, max            102.6, 237.1 ps
+clk_core    FF      min, max            83.9, 195.1 ps
+clk_ring    SS      min, max            79.6, 93.7 ps
+clk_ring    TT      min, max            60.1, 71.4 ps
+clk_ring    FF      min, max            49.2, 59.4 ps
+==========  ======  ==================  ==================
+
+At the sustained workload C0 draws 103.0 mW at TT, of which 74.8 mW is in
+the 28 macros and 3.6 mW is leakage, with no SLVT cell (run 021), against
+A0's 102.5 mW. Its static drop is 1.73% on VDD and 1.69% on VSS with the
+bump array over the new die, which leaves 1.27% of the 3% to the chip,
+against A0's 1.05%.
+
 Estimates
 ---------
 

@@ -707,3 +707,88 @@ below 28% of the standard cells that the check of the routed layout counts.
 That check counts logic, clock-tree, tie and spare cells. It leaves out fill,
 decap and tap cells, and the macros, which have no threshold voltage of their
 own.
+
+Derivative C0
+-------------
+
+C0 is A1's function, with both respin changes in its RTL as in B0, at A0's
+clock of 1.05 GHz, laid out again in a smaller outline for a die whose core
+tile is tighter. The 62% starting utilization and the outline fixed at RTL
+freeze belong to A0 and its steppings A1 and B0, which keep them. C0's
+outline is its own: the same cells in about 10% less area. This document
+holds for C0 except where this section says otherwise. Its clocks, modes,
+port budgets and constraints are A0's (``constraints/rob_func.sdc`` and
+``constraints/rob_shift.sdc``).
+
+Outline
+~~~~~~~
+
+The outline is sized as A0's was, from A0's 7,845 um2 of standard cells after
+the scan swap and 6,554 um2 of macros, at 70% instead of 62%. 14,399 / 0.70 =
+20,570 um2 at 1.5:1 gives a core of about 175.7 x 117.1 um. A width past
+175 um would leave a spare-tile column 0.7 um wide beside the macros of the
+last column, with no room for a group in it. The width is therefore held to
+seven whole tiles of 25 um and rounded down to whole groups of six sites
+(0.324 um), so that every macro column starts on the site and M5 grid. The
+height is the nearest whole number of rows (0.27 um).
+
+==============  ==========================  ==========================
+figure          A0                          C0
+==============  ==========================  ==========================
+core            186.624 x 124.470 um        174.960 x 117.180 um
+                (576 x 6 sites, 461 rows)   (540 x 6 sites, 434 rows)
+core area       23,229 um2                  20,502 um2
+aspect          1.499                       1.493
+die             195.264 x 133.110 um        183.600 x 125.820 um
+die area        25,992 um2                  23,101 um2 (limit 23,230)
+utilization     62.0%                       70.2%
+spare tiles     8 x 5, last column 11.6 um  7 x 5, last row 17.2 um
+macro channel   13.95 um                    12.01 um
+==============  ==========================  ==========================
+
+The margin between core and die stays 4.32 um. C0's RTL gives 7,852 um2 of
+standard cells after the scan swap, so the floorplan starts at 70.3%. A0's
+9,335 um2 of routed cells would fill about 77% of this core, against A0's
+68.4%.
+
+Floorplan
+~~~~~~~~~
+
+Every unit keeps its place of A0's floorplan, scaled to the new core. The
+macro columns are one sixth of the core wide (29.16 um), and the rows of the
+north band keep their distance from the north edge, so the band between the
+PC read copies and the lower payload row shrinks from about 19.5 um to
+13.0 um. The global placer is kept out of the channels of the two PC read
+pairs. Without that, cells of the completion array filled them, and their
+wires to the array east of the pairs crossed the macros on M6, the only
+horizontal layer open over the macros, which the macro grid's via stacks
+already crowd.
+
+Every signal pin takes its edge, its layer, its shape and its order along the
+edge from A0's routed layout. Its place along the edge is scaled with the
+core (by 0.9375 on the north and south edges, 0.9414 on the east and west
+edges) and moved to the next track of its layer that keeps A0's spacing of
+two tracks and its order. No pin moves more than 0.44 um past its scaled
+place. On the north edge the 2,335 pins take 55% of the 4,252 places that
+every second track of M3 and M5 gives over 175 um.
+
+Power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 runs at A0's clock, so each macro counts the 2.5 mW of the limits. The
+cells' power density rises with the tighter outline, by 13% to 20%. The bump
+array keeps its 50 um pitch and its stagger and is laid over the new die,
+centred as on A0, and the static drop must still stay within 3% of each
+rail.
+
+The repairs up to the global routes use LVT and RVT cells only. The last
+repair, on the extracted routed wires, may use SLVT where LVT cannot close a
+path. SLVT must stay at or below 28% of the standard cells that the check of
+the routed layout counts, as for B0.
+
+Spare groups
+~~~~~~~~~~~~
+
+The core holds 7 x 5 = 35 tiles of 25 um, the last row 17.2 um high, and
+each holds a group, 490 cells with 70 flops. The chains hold the spare flops
+as on A0.

@@ -42,6 +42,11 @@ run                                    commit       stage      WNS    TNS       
 ``017_release_2_0.rst`` (A1)           ``fea1ba9``  sign-off   +14.9  0         +2.7    --        0      release 2.0: SIGNOFF PASS
 ``017_release_2_0.rst`` (B0)           ``fea1ba9``  sign-off   +7.1   0         +15.8   --        0      release 2.0: 3 h 28 min, 28.3 GB
 ``018_b0_slack_by_mode.rst``           ``8fe9d66``  slack      +7.1   0         +15.8   --        --     B0 slack, both modes, 3 corners
+``019_c0_trial.rst``                   ``0ba1bbc``  route      -17.1  -17.1     +7.9    864       0      C0 in 174.96 x 117.18 um, 70.3%
+``020_c0_closure.rst`` (attempt 1)     --           final      +15.4  0         +16.3   467       0      SLVT 12.72% from placement on
+``020_c0_closure.rst`` (attempt 2)     --           final      +3.6   0         +14.1   298       0      no SLVT before the routed repair
+``020_c0_closure.rst``                 ``e061fcb``  final      +18.5  0         +14.0   84        0      PC channels kept free; SLVT 0%
+``021_c0_signoff.rst``                 ``e061fcb``  sign-off   +32.4  0         +10.6   --        0      C0: SIGNOFF PASS, 103.0 mW, 1.73%
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,

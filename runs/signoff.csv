@@ -53,3 +53,21 @@ rob_b0,setup_slack_ns,0.007072
 rob_b0,synth_cells,52181
 rob_b0,timed_endpoints,42824
 rob_b0,wire_length_um,876506
+rob_c0,bench_cycles,1752
+rob_c0,bench_dispatch_rate,8
+rob_c0,bench_retire_rate,8
+rob_c0,bench_steady_end_ns,1405.6
+rob_c0,bench_steady_start_ns,449.8
+rob_c0,cell_area_um2,9235.82
+rob_c0,core_area_um2,20501.8
+rob_c0,die_area_um2,23100.6
+rob_c0,excepted_endpoints,512
+rob_c0,exceptions,14
+rob_c0,hold_slack_ns,0.010571
+rob_c0,max_delays_ns,1.428
+rob_c0,period_ns,0.952
+rob_c0,power_mw,103.018
+rob_c0,setup_slack_ns,0.03242
+rob_c0,synth_cells,51769
+rob_c0,timed_endpoints,42804
+rob_c0,wire_length_um,866270
