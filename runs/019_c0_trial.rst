@@ -79,13 +79,12 @@ Congestion
 
 The global router ended with every gcell edge inside its track count, but
 1,254 edges over the adjusted capacity, by 1,411 tracks, before the repair
-on global routes, and 864 edges (984 tracks) after it. Its own summary::
-
-    [INFO GRT-9011] Tightest area (57.0, 6.8) (59.3, 9.1) um: 122% of what
-      detailed routing can fill; 21.3% of the die is above 100%.
-    [WARNING GRT-9012] 25% of the die asks for more than detailed routing can
-      fill, up to 133% near (59.3, 53.6) um. With 3224 tracks over 115% and 0
-      gcell edges short of free tracks ...
+on global routes, and 864 edges (984 tracks) after it. No gcell edge was
+short of free tracks. The router's own summary put the tightest gcells at
+(57.0, 6.8) to (59.3, 9.1) um, in the south strip under the second PC pair,
+at 122% of what detailed routing can fill before the repair. After it, 25%
+of the die stood above that mark, with a peak of 133% near (59.3, 53.6) um,
+over the foot of the lower payload row just above the band.
 
 Tracks over the adjusted capacity by layer, before the repair:
 

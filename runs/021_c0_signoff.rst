@@ -65,12 +65,12 @@ Own checks
 
     scan shift: PASS, 17 chains, 8705 flops
     reset X check passed
-    eqcheck exit 0 after 15 s
     C0 sign-off passed
 
-with the layout, stage, slack and routed-layout checks of run 020 passing
-too: 70.27% at the floorplan, 0.00% SLVT, 35 of 35 spare tiles, port
-registers within 9.8 ps of the mean.
+The equivalence check proved C0's routed netlist equal to its RTL (exit 0
+after 15 s), with the layout, stage, slack and routed-layout checks of run
+020 passing too: 70.27% at the floorplan, 0.00% SLVT, 35 of 35 spare tiles,
+port registers within 9.8 ps of the mean.
 
 What it does not show
 ---------------------
