@@ -66,14 +66,15 @@ signoff-early: $(BUILD)/place/rob.def macro-power-view
 # The test command of the README, run by CI on every landing. The flow runs
 # through detailed routing beside the bench, and the routed netlist is then
 # simulated and proved equal to the RTL, for A0 and then for B0 and C0 side
-# by side. B0 and C0 take their pins from A0's layout. Their parts run in
-# one make, which builds the inputs that they share once, and each of their
-# folders has one make at a time.
+# by side. B0 and C0 take their pins from A0's layout, so only their benches
+# run beside A0's flow, which leaves the cores to the two layouts after it.
+# Each step is one make, which builds the inputs that its targets share
+# once, and each revision's folder has one make at a time.
 ci:
-	$(MAKE) -j3 --output-sync=target ci-layout
+	$(MAKE) -j5 --output-sync=target ci-layout b0-function c0-function
 	$(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/final/final.v
-	$(MAKE) -j4 --output-sync=target b0-function b0-ci-layout c0-function c0-ci-layout
+	$(MAKE) -j2 --output-sync=target b0-ci-layout c0-ci-layout
 	$(MAKE) -j2 --output-sync=target b0-ci-netlist c0-ci-netlist
 
 ci-layout: signoff-function place check-slack check-slack-selftest check-layout check-layout-selftest \
