@@ -58,10 +58,7 @@ b0-ci:
 # run beside another revision's.
 .PHONY: b0-ci-netlist
 b0-ci-netlist:
-	$(B0_MAKE) $(B0_NETLIST)
-	$(B0_MAKE) scan-shift NETLIST=$(B0_NETLIST)
-	$(B0_MAKE) xcheck NETLIST=$(B0_NETLIST)
-	$(B0_MAKE) equiv NETLIST=$(B0_NETLIST)
+	$(call netlist_checks,$(B0_MAKE),$(B0_NETLIST))
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl/rob.sv bench-b0-phases
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl/rob.sv bench-b0-phases-selftest
 

@@ -69,10 +69,7 @@ c0-ci:
 # C0's folder alone, so that it can run beside another revision's.
 .PHONY: c0-ci-netlist
 c0-ci-netlist:
-	$(C0_MAKE) $(C0_NETLIST)
-	$(C0_MAKE) scan-shift NETLIST=$(C0_NETLIST)
-	$(C0_MAKE) xcheck NETLIST=$(C0_NETLIST)
-	$(C0_MAKE) equiv NETLIST=$(C0_NETLIST)
+	$(call netlist_checks,$(C0_MAKE),$(C0_NETLIST))
 
 # One make at a time works in C0's folder.
 .PHONY: c0-ci-layout

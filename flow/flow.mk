@@ -166,6 +166,16 @@ check-layout-selftest:
 		{ echo "check_layout.py missed the planted $$miss fault"; exit 1; }; done
 	@echo "check_layout.py rejects tests/cases/layout_bad.def as expected"
 
+# ROUTED NETLIST CHECKS
+# $(call netlist_checks,MAKE,NETLIST): a revision's routed netlist, then its
+# scan shift, reset X check and proof, each in that revision's own make.
+define netlist_checks
+$(1) $(2)
+$(1) scan-shift NETLIST=$(2)
+$(1) xcheck NETLIST=$(2)
+$(1) equiv NETLIST=$(2)
+endef
+
 # ROUTED STAGE CHECKS
 STAGE_LOGS = $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log $(CTS_DIR)/cts.log \
 	$(ROUTE_DIR)/route.log $(if $(filter 1,$(ROUTED_REPAIR)),$(REPAIR_DIR)/repair.log) $(FINAL_DIR)/finish.log
