@@ -181,21 +181,37 @@ STAGE_LOGS = $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log $(CTS_DIR)/ct
 	$(ROUTE_DIR)/route.log $(if $(filter 1,$(ROUTED_REPAIR)),$(REPAIR_DIR)/repair.log) $(FINAL_DIR)/finish.log
 CHECK_STAGE = python3 scripts/check_stage.py --messages tools/stage_messages.txt
 
+# Every stage that runs the detailed router has its count judged: the
+# routing stage, and the repair stage whose wires the final stage takes.
+ROUTER_REPORTS = flow_route_drc=$(ROUTE_DIR)/reports/route.rpt \
+	$(if $(filter 1,$(ROUTED_REPAIR)),flow_repair_drc=$(REPAIR_DIR)/reports/repair.rpt)
+
 check-stage: $(FINAL_DIR)/final.def
-	$(CHECK_STAGE) --checks $(FINAL_DIR)/reports/checks.rpt --route $(ROUTE_DIR)/reports/route.rpt \
+	$(CHECK_STAGE) --checks $(FINAL_DIR)/reports/checks.rpt $(addprefix --route ,$(ROUTER_REPORTS)) \
 	  $(addprefix --log ,$(STAGE_LOGS))
 
 # The hand-made reports hold one fault of every kind, and each must fail.
+# A second pass lists both router counts as pending, one with the wrong
+# figure (still a failure) and one with the report's (open).
+STAGE_BAD = tests/cases/stage_bad
+STAGE_BAD_ARGS = --checks $(STAGE_BAD)/checks.rpt --route flow_route_drc=$(STAGE_BAD)/route.rpt \
+	--route flow_repair_drc=$(STAGE_BAD)/repair.rpt --log $(STAGE_BAD)/stage.log
+
 check-stage-selftest:
 	@mkdir -p $(BUILD_DIR)
-	@if $(CHECK_STAGE) --checks tests/cases/stage_bad/checks.rpt --route tests/cases/stage_bad/route.rpt \
-		--log tests/cases/stage_bad/stage.log --pending /dev/null > $(BUILD_DIR)/check_stage_selftest.log 2>&1; then \
+	@if $(CHECK_STAGE) $(STAGE_BAD_ARGS) --pending /dev/null > $(BUILD_DIR)/check_stage_selftest.log 2>&1; then \
 		echo "check_stage.py passed the bad reports"; exit 1; fi
 	@for miss in "timing setup func" "unrouted nets" "unconnected supply pins" "misplaced macros" \
-		flow_route_drc constraints; do \
+		flow_route_drc flow_repair_drc constraints; do \
 		grep -q "^FAIL $$miss:" $(BUILD_DIR)/check_stage_selftest.log || \
 		{ echo "check_stage.py missed the planted $$miss fault"; exit 1; }; done
-	@echo "check_stage.py rejects tests/cases/stage_bad as expected"
+	@if $(CHECK_STAGE) $(STAGE_BAD_ARGS) --pending $(STAGE_BAD)/pending > $(BUILD_DIR)/check_stage_selftest_pending.log 2>&1; then \
+		echo "check_stage.py passed the bad reports with their pending rows"; exit 1; fi
+	@grep -q "^FAIL flow_route_drc:" $(BUILD_DIR)/check_stage_selftest_pending.log || \
+		{ echo "check_stage.py took a pending row with another figure"; exit 1; }
+	@grep -q "^OPEN flow_repair_drc:" $(BUILD_DIR)/check_stage_selftest_pending.log || \
+		{ echo "check_stage.py did not take a pending row with the report's figure"; exit 1; }
+	@echo "check_stage.py rejects $(STAGE_BAD) as expected"
 
 check-final-slack: $(FINAL_DIR)/final.def
 	python3 scripts/check_slack.py --stage final --setup $(FINAL_DIR)/reports/setup.rpt \

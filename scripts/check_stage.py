@@ -22,14 +22,6 @@ class Results:
         print(f"{status} {name}: {detail}")
 
 
-def pending_keys(path):
-    file = pathlib.Path(path)
-    if not file.exists():
-        return set()
-    return {line.split()[0] for line in file.read_text().splitlines()
-            if line.strip() and not line.lstrip().startswith("#")}
-
-
 def reset_ports(design_path):
     design = json.loads(pathlib.Path(design_path).read_text())
     resets = [design["reset"]] + list(design.get("more_resets") or [])
@@ -100,17 +92,33 @@ def check_counts(results, lines):
         results.report("FAIL", "stage checks", "the report is cut off")
 
 
-def check_route(results, path, listed):
+def pending_lines(path):
+    file = pathlib.Path(path)
+    if not file.exists():
+        return {}
+    lines = {}
+    for line in file.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            lines.setdefault(line.split()[0], []).append(line)
+    return lines
+
+
+def check_route(results, name, path, listed):
+    """Judge the count of one stage's last detailed routing: zero, or listed
+    in signoff/pending under the check's name with that figure."""
     matches = [DRC.match(line.strip()) for line in pathlib.Path(path).read_text().splitlines()]
     counts = [int(match[1]) for match in matches if match]
     if len(counts) != 1:
-        results.report("FAIL", "flow_route_drc", f"no router DRC count in {path}")
+        results.report("FAIL", name, f"no router DRC count in {path}")
     elif counts[0] == 0:
-        results.report("PASS", "flow_route_drc", "0 router DRC violations")
-    elif "flow_route_drc" in listed:
-        results.report("OPEN", "flow_route_drc", f"{counts[0]} router DRC violations, listed as pending")
+        results.report("PASS", name, f"0 router DRC violations in {path}")
+    elif any(str(counts[0]) in line.split()[1:] for line in listed.get(name, [])):
+        results.report("OPEN", name, f"{counts[0]} router DRC violations in {path}, listed as pending")
+    elif name in listed:
+        results.report("FAIL", name, f"{counts[0]} router DRC violations in {path}; "
+                       "signoff/pending lists the check with another figure")
     else:
-        results.report("FAIL", "flow_route_drc", f"{counts[0]} router DRC violations")
+        results.report("FAIL", name, f"{counts[0]} router DRC violations in {path}")
 
 
 def check_logs(results, logs, patterns):
@@ -128,7 +136,10 @@ def check_logs(results, logs, patterns):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--checks", required=True, help="checks.rpt of the final stage")
-    parser.add_argument("--route", required=True, help="route.rpt of the routing stage")
+    parser.add_argument("--route", action="append", required=True, metavar="CHECK=REPORT",
+                        help="a report of a stage that runs the detailed router, under the "
+                        "check's name: the routing stage's route.rpt, and every later stage "
+                        "that routes again")
     parser.add_argument("--log", action="append", required=True, help="a stage log")
     parser.add_argument("--messages", required=True, help="patterns of unmatched constraints")
     parser.add_argument("--design", default="design.json")
@@ -144,7 +155,12 @@ def main():
         lines = pathlib.Path(args.checks).read_text().splitlines()
         check_setup_blocks(results, lines, reset_ports(args.design))
         check_counts(results, lines)
-        check_route(results, args.route, pending_keys(args.pending))
+        listed = pending_lines(args.pending)
+        for route in args.route:
+            name, separator, path = route.partition("=")
+            if not separator or not name or not path:
+                raise ValueError(f"--route {route!r} is not CHECK=REPORT")
+            check_route(results, name, path, listed)
         check_logs(results, args.log, patterns)
     except (OSError, ValueError, KeyError, re.error) as error:
         results.report("FAIL", "stage checks", str(error))
