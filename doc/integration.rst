@@ -66,7 +66,8 @@ ring (``ring_``)            40% of 5 ns     40% of 5 ns
 
 Every input is captured in a register next to its pins and every output
 leaves from a register, so the block's side of each budget does not depend on
-the neighbour. The ``scan_`` ports are timed only in the shift mode, at 10 ns.
+the neighbour. The ``scan_`` ports take 40% of the period in each mode: of
+their clock's period in the functional mode, and of 10 ns in the shift mode.
 
 Supply
 ------

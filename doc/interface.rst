@@ -74,13 +74,16 @@ offer can rise in cycle m+1, and the guard keeps a chunk for it (while it
 holds none) in the offers of cycle m+2 on; a disabled thread's offer falls in
 cycle m+1, and the guard stops keeping a chunk for it from cycle m+2.
 
-``disp_tag`` is the lowest-numbered chunk in the pool that is neither the chunk
-taken at the previous edge nor the chunk offered in the previous cycle. It
-carries meaning only while some ``disp_ready`` bit is high.
+``disp_tag`` in cycle n+1 is the lowest-numbered chunk that was in the pool in
+cycle n, other than the chunk taken at edge n and, if a ``disp_ready`` bit was
+high in cycle n, ``disp_tag`` of cycle n. It carries meaning only while some
+``disp_ready`` bit is high.
 
 A thread has a flush in progress from the cycle after its report or exception
 is captured (cycle r+1 below) through the cycle that shows the last beat of its
-recovery walk, or until stage 1 or 2 drops the report.
+recovery walk, or until stage 1 or 2 drops the report. A report that stage 1
+drops still holds its thread's retire in cycle r+1 and withdraws its offer for
+cycle r+2.
 
 Completion (south)
 ~~~~~~~~~~~~~~~~~~
@@ -149,7 +152,8 @@ port                dir   width  meaning
 
 Up to eight entries retire a cycle, from at most two threads, one thread a
 group. Within a thread, entries retire in program order, across cycles and in
-ascending slot order within a cycle. A slot of a lane that holds no instruction
+ascending slot order within a cycle. Group 0 fills slots from 0 upward and
+group 1 the slots after it. A slot of a lane that holds no instruction
 (above the dispatched count, or squashed in a chunk that stays) can be used with
 its valid bit low. Fields of slots with valid low carry no meaning, nor do the
 PC records of a group with no valid slot.
@@ -225,17 +229,18 @@ unchanged. Any other packet passes with its node decremented.
 Ring registers
 --------------
 
-======  ==========  ====  ======  ============================================
-addr    name        acc   reset   fields
-======  ==========  ====  ======  ============================================
-0       CONTROL     rw    0xF     3:0 thread enables; 31:4 reserved, read 0
-1-4     QUOTA0-3    rw    64      6:0 chunks a thread may hold (values above
-                                  ``CHUNKS`` act as ``CHUNKS``); 31:7 read 0
-8       FREE        ro    0       6:0 chunks in the pool, not accepted
-9-12    THREAD0-3   ro    0       6:0 chunks held; 13:8 head chunk; 21:16 tail
-                                  chunk; 24 holds a listed chunk
-others  --          --    0       read 0, writes ignored
-======  ==========  ====  ======  ============================================
+======  ==========  ====  ==========  ============================================
+addr    name        acc   reset       fields
+======  ==========  ====  ==========  ============================================
+0       CONTROL     rw    0xF         3:0 thread enables; 31:4 reserved, read 0
+1-4     QUOTA0-3    rw    ``CHUNKS``  6:0 chunks a thread may hold (values above
+                                      ``CHUNKS`` act as ``CHUNKS``); 31:7 read 0
+8       FREE        ro    0           6:0 chunks in the pool, not accepted
+9-12    THREAD0-3   ro    0           6:0 chunks held; 13:8 head chunk; 21:16 tail
+                                      chunk; 24 holds a listed chunk; 13:8 and
+                                      21:16 carry meaning only while bit 24 is set
+others  --          --    0           read 0, writes ignored
+======  ==========  ====  ==========  ============================================
 
 Writes to read-only registers are ignored. A written enable or quota is in
 force in the core within 10 ring cycles of the edge that takes the write. The
@@ -267,7 +272,8 @@ Each reset is asserted asynchronously and released at the clock of its own
 domain. The core domain is held cleared from the third ``clk_core`` edge after
 ``rst_core_n`` falls, and resumes at the fifth edge after it rises: a request
 in the cycle that ends at that edge is taken. The ring domain does the same on
-``clk_ring``.
+``clk_ring``. Bounds after a reset count from the rise of ``rst_core_n`` or
+``rst_ring_n``.
 
 =================  ========================================================
 reset alone        what the ports do
@@ -302,19 +308,23 @@ two completion ports on one tag, one cycle        both apply; the exception bit
                                                   is the OR
 completion and flush on one entry, one cycle      the entry is squashed; the
                                                   completion has no effect
-completion or report to an entry that is not      ignored
-valid (never dispatched, above the count,
-squashed, retired)
-report whose thread does not own the chunk        ignored
+completion or report to an entry that is not      ignored (a report still
+valid (never dispatched, above the count,         holds retire and withdraws an
+squashed, retired)                                offer; see Dispatch)
+report whose thread does not own the chunk        ignored (it still holds
+                                                  retire and withdraws an
+                                                  offer; see Dispatch)
 two reports for one thread, one cycle             the older is broadcast; the
-                                                  younger is dropped
+                                                  younger is dropped (see
+                                                  Dispatch)
 two reports for two threads, one cycle            both broadcast in cycle r+3,
                                                   each in its own slot
 report older than a flush of its thread that      both broadcast, the later one
 is in stage 2, or broadcast with its walk         squashing more; one walk
 pending                                           covers both
 report younger than a flush of its thread in      dropped (its entry is
-stage 1, stage 2 or already broadcast             squashed, or the older wins)
+stage 1, stage 2 or already broadcast             squashed, or the older wins;
+                                                  see Dispatch)
 mispredicted branch's completion against its      the completion must not
 report                                            arrive before the report; the
                                                   same cycle is allowed. The
@@ -360,8 +370,8 @@ Rules for the neighbours
 ------------------------
 
 - A mispredicted branch's completion must not arrive before its report.
-- An entry completes at most once, and never after it has retired, since its
-  chunk can hold another instruction by then.
+- An entry completes in one cycle at most, on one or more ports, and never
+  after it has retired, since its chunk can hold another instruction by then.
 - The execution cluster drops squashed work within 8 cycles of the broadcast:
   no completion or report of a squashed entry arrives in cycle b+8 or later for
   a broadcast in cycle b.

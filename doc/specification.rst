@@ -169,7 +169,8 @@ Each thread keeps in ``rob_retire`` its head chunk H, the head offset o (the
 oldest unretired lane), the chunk N after H, a flag that N is listed, and a
 flag that the thread holds any listed chunk. The window of a thread is the
 eight entries that start at H.o: lanes o to 7 of H, then lanes 0 to o-1 of N
-while N is listed.
+while N is listed. The flag that N is listed is a register, so a chunk appended
+in a cycle adds no entry to that cycle's window.
 
 Two threads are picked a cycle ahead into registers ``pick0`` and ``pick1``.
 The pick is round robin among threads that hold a listed chunk and are not held
@@ -392,7 +393,7 @@ alone does at the ports.
 
 While the ring is in reset the core keeps its last configuration. After a
 core reset, ``disp_ready`` stays low until the first complete configuration has
-arrived, within 10 ring cycles of the end of the core reset when the ring is
+arrived, within 10 ring cycles of the rise of ``rst_core_n`` when the ring is
 running.
 
 Memories
