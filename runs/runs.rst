@@ -47,6 +47,10 @@ run                                    commit       stage      WNS    TNS       
 ``020_c0_closure.rst`` (attempt 2)     --           final      +3.6   0         +14.1   298       0      no SLVT before the routed repair
 ``020_c0_closure.rst``                 ``e061fcb``  final      +18.5  0         +14.0   84        0      PC channels kept free; SLVT 0%
 ``021_c0_signoff.rst``                 ``e061fcb``  sign-off   +32.4  0         +10.6   --        0      C0: SIGNOFF PASS, 103.0 mW, 1.73%
+``022_release_3_0.rst`` (A0)           ``f039bb4``  sign-off   +15.2  0         +2.7    --        0      release 3.0: SIGNOFF PASS
+``022_release_3_0.rst`` (A1)           ``f039bb4``  sign-off   +14.9  0         +2.7    --        0      release 3.0: SIGNOFF PASS
+``022_release_3_0.rst`` (B0)           ``f039bb4``  sign-off   +7.1   0         +15.8   --        0      release 3.0: repair stage DRC 0
+``022_release_3_0.rst`` (C0)           ``f039bb4``  sign-off   +32.4  0         +10.6   --        0      release 3.0: 4 h 45 min, 30.4 GB
 =====================================  ===========  =========  =====  ========  ======  ========  =====  ================================
 
 Slack and TNS are in ps. Sign-off rows give sign-off's slack (setup at SS,
