@@ -17,8 +17,8 @@ environment, and nothing else running on the machine::
 
     make signoff SIGNOFF_FLAGS=--release
 
-It started at 03:25:25 and exited 0 after 4 h 45 min 25 s (17,125 s). The lines that
-decide it::
+It started at 03:25:25 and exited 0 after 4 h 45 min 25 s (17,125 s). The
+lines that decide it::
 
     SIGNOFF PASS rob: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     rob: PASS, 3826.60 s elapsed, 8143908 kB peak
@@ -106,7 +106,7 @@ C0         0 router DRC violations           0 router DRC violations (716 cells
 =========  ================================  ==================================
 
 A1's respin is judged by its own router count in the ECO stage. The make
-log's ``check-stage`` lines for B0 and C0:
+log's ``check-stage`` lines for B0 and C0::
 
     PASS flow_route_drc: 0 router DRC violations in build/rob_b0/route/reports/route.rpt
     PASS flow_repair_drc: 0 router DRC violations in build/rob_b0/repair/reports/repair.rpt
@@ -156,15 +156,16 @@ C0 ``final.def``                     ``88abe3b9885f0675d02987ce1e33a7f9``
 C0 ``final.v``                       ``e5687eb446b136765932cb2aea92f3ac``
 ===================================  ====================================
 
-The first eight equal release 2.0's (run 017). The GDS digests (``scripts/gds_digest.py``,
-which leaves out the writer's dates) are ``3d96bad1`` for A0, ``986edd09``
-for A1, ``36b32dd0`` for B0 and ``4827866f`` for C0: release 2.0's for the
-first three and that of run 021's layout (commit ``e061fcb``) for C0, whose
-sign-off figures above equal run 021's. C0's MD5 sums were not taken
-before this run. The picture of run 020 (``020_c0_final.png``) stands for
-C0's layout.
+The first eight equal release 2.0's (run 017). The GDS digests
+(``scripts/gds_digest.py``, which leaves out the writer's dates) are
+``3d96bad1`` for A0, ``986edd09`` for A1, ``36b32dd0`` for B0 and
+``4827866f`` for C0: release 2.0's for the first three and that of run 021's
+layout (commit ``e061fcb``) for C0, whose sign-off figures above equal run
+021's. C0's MD5 sums were not taken before this run. The picture of run 020
+(``020_c0_final.png``) stands for C0's layout.
 
-C0's route report counts 78 congestion markers, the format of the overflow
-column of ``runs.rst`` for A0 and B0; the row of run 020 gives 84, the
+C0's route report counts 78 congestion markers. For B0 the overflow column
+of ``runs.rst`` gives the same kind of count (its route report counts 308 in
+this build, as in run 015's row), while the row of run 020 gives 84, the
 global router's own count of edges over the adjusted capacity after its
 repair. Both describe the same global routes.
